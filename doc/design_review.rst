@@ -1,0 +1,136 @@
+=========================================
+Phlox-IQ Issue Scheduler: Design Review
+=========================================
+
+.. sectnum::
+   :suffix: .
+
+Plan review
+===========
+
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets. Each fault that could be shown is
+listed below with its failing case, its severity, the fix, and the test or
+run that covers it. Every fix is part of the *Phlox-IQ Specification*.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+R1    A granted entry kept requesting in  high      The grant sets an issued bit      ``+test=directed`` (double
+      R. Of two ready entries in one                that takes the entry out of       grant), ``+test=workload``
+      queue the older won two cycles                select at once. The entry stays   (``uops_per_cycle`` at least
+      running and issued twice, so                  allocated to the end of R.        6), issue-once assertion in
+      entries and credits went wrong and                                              every run
+      throughput halved.
+R2    Ready bits from rename could not    high      Rename sends no ready bits. A     ``+test=random +seed=1``,
+      include the block's own recent                256-bit tag ready table, set by   ``+test=random +seed=2``,
+      broadcasts, so a consumer                     the fast bus and cleared by       ``+test=latency`` (gaps 0 to 8
+      dispatched one to three cycles                dispatched destinations, is read  after every producer kind),
+      after its producer's select never             in D1 with a bypass for older     watchdog
+      woke.                                         slots of the group. Other
+                                                    results arrive on ``ld_``.
+R3    A flush acting from *f* + 1 missed  high      The flush is compared in *f* and  ``+test=flush``
+      a grant made in *f* + 1. The                  registered as kill bits on every
+      younger micro-op issued, broadcast            entry, stage and pending
+      a tag already reallocated, and was            broadcast, which act from *f* +
+      freed twice.                                  1.
+R4    A micro-op dropped in D1 by a       high      Every micro-op that took a        credit conservation assertion,
+      flush returned no credit. After 20            credit returns exactly one, from  ``+test=flush`` (100 flushes
+      such flushes an empty queue had no            its entry or from D1.             at six-wide),
+      credits and dispatch stopped.                                                   ``+test=directed`` (credit
+                                                                                      drop)
+R5    A micro-op with both sources on     high      With equal tags the slow source   ``+test=late`` (equal tags)
+      one tag always woke a cycle late              follows the fast one and is
+      and was reported on every run.                never late or reported.
+R6    A slow tag broadcast one cycle      high      The slow source is late when its  ``+test=late`` (gaps −2 to +2,
+      before the fast one was reported,             tag comes in the same cycle as    in D1 and in the array)
+      although the micro-op woke on                 the fast one or later, and
+      time.                                         reported only when strictly
+                                                    later.
+R7    Only the reservation guarded port   high      Port 3 grants no divide in the    ``+test=muldiv`` (back-to-back
+      3, so a second divide could be                19 cycles after a divide grant,   divides with dependents)
+      granted while the divider was                 and a flushed divide frees the
+      busy, and a result was lost.                  divider.
+R8    Initial credits came in the first   high      ``rst_n`` is shared with the      ``+test=core_reset`` (sender
+      cycle after the block's reset. A              sender, the credits come eight    released −1, 0, +1 and +3
+      sender leaving reset a cycle later            cycles after the internal reset   cycles)
+      missed them and never dispatched.             ends, and the sender's counters
+                                                    must be at zero by then.
+R9    BIST could start with a micro-op    high      A start needs every port          ``+test=bist +sram_fault=3H``
+      in D1. Its payload write was then             disabled and no work in D1, the   (start against traffic,
+      overwritten by the march, and it              entries, R or I, or it is         refused start)
+      issued later with a wrong payload.            refused with a status bit. Slots
+                                                    from the start cycle on are
+                                                    dropped with their credits and
+                                                    an error bit.
+R10   The loop budget was optimistic.     high      The loop cone is SLVT and         placed timing at SS at
+      From the SS Liberty the loop's                counted against the 32% cap,      ``ENTRIES`` 20 with the
+      logic takes 1,051 ps in RVT, 777              which leaves about 70 ps. A miss  ready-to-ready paths from ALU0
+      in LVT and 634 in SLVT, and the               is met by the floorplan and the   and ALU4 to AGU0 and AGU2, and
+      margins add about 145 ps against              loop's structure.                 the SLVT share (run record of
+      847.                                                                            the first placement)
+R11   A dispatch column 12 um wide had    medium    The column is 20 um wide (1,283   overflow for each layer in the
+      770 vertical tracks on M3, M5 and             tracks), and the issue channel    dispatch column (run record of
+      M7 for the crossbar's 804 nets,               narrows to 11 um.                 the first global route)
+      before straps and local wiring.
+R12   The entry array is about 65% dense  high      Macro pairs of neighbouring       density for each region after
+      at synthesis and 70 to 81% after              strips abut so that their gaps    global placement (run record
+      tree and repair growth, while the             hold rows, the array takes the    of the first placement),
+      average is 62%. Legalizing at that            width freed, the outline is       utilization of the placed and
+      density pushed cells out and cost             fixed from the routed area, and   routed design in the floorplan
+      about 130 ps elsewhere.                       density is read for each region.  check
+R13   The east macro of each pair faced   medium    The pair stands back to back,     detailed route of the macro
+      the west one. Its 152 pins had                the east macro mirrored to face   nets without pin-access
+      under 1 um of free M4 and no rows             the issue channel, with rows on   errors, and hold repair at FF
+      for the hold buffers that every               both faces.                       with the buffers beside each
+      macro input needs.                                                              macro counted (run record of
+                                                                                      the first detailed route)
+R14   The 320 to 380 ps window from the   medium    Insertion is budgeted as trunk,   clock tree on the first
+      southwest corner fits only with               tree and clock gate, clock cells  placement, with minimum and
+      fast clock cells, and a separate              are LVT or SLVT, and the macro    maximum latency at SS, the
+      macro tree would clock the macros             clock pins hang on the register   spread of the port registers
+      about 150 ps early.                           tree.                             and the macro clock pin
+                                                                                      arrival (run record of the
+                                                                                      first clock tree)
+====  ==================================  ========  ================================  ==============================
+
+Second review of the plan
+=========================
+
+A second review of the plan found five further cases, listed below with
+their resolution.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+S1    A run of multiplies reserved slot   high      The starvation rule. In a cycle   ``+test=muldiv`` (starvation
+      2 every cycle, so an older ready              in which the reservation skips    rule)
+      single-cycle micro-op on port 2               the oldest requesting micro-op,
+      could wait without end.                       the port grants no multiply or
+                                                    divide, so the skipped micro-op
+                                                    issues within two cycles.
+S2    A load tag returned on ``ld_``      high      The interface forbids any         ``+test=flush``
+      after a flush could wake the                  ``ld_`` tag of a micro-op
+      consumers of a tag that had                   flushed in cycle *f* after *f*,
+      already been reallocated.                     and the testbench's load unit
+                                                    model asserts it.
+S3    The younger-than compare missed     high      *A* is younger than *F* when      ``+test=flush`` (full
+      the youngest micro-op when a full             (*A* − *F*) mod 256 lies in 1 to  reorder-buffer flush)
+      reorder buffer was flushed from               128.
+      its last retired index, at a
+      distance of 128.
+S4    Dispatch could not mark a source    high      Two source-valid bits for each    ``+test=random``,
+      absent, so a micro-op with one                slot (``disp_src_valid``). An     ``+test=late`` (absent
+      source could wait forever on a                absent source is ready.           sources)
+      stale tag.
+S5    The IR model put each rail on its   high      One 50 um array with VDD and VSS  IR run of the full sign-off,
+      own 50 um grid of bumps, twice the            alternating in a checkerboard.    not run yet
+      bump count of one 50 um array, so
+      the computed drop was too low. On
+      this die that is eight bumps a
+      rail instead of four.
+====  ==================================  ========  ================================  ==============================
+
+The layout runs named in both tables are recorded in runs/ as they are made.
+At the time of this table none of them has been made, the IR run of the full
+sign-off included.

@@ -1,0 +1,759 @@
+=====================================
+Phlox-IQ Issue Scheduler: Interface
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+Conventions
+===========
+
+The block ``phlox_iq`` is seen through the ports and registers below. A cycle
+*c* is the ``clk`` period in which a value is on a port. Inputs are sampled at
+the rising edge that ends cycle *c*, and every output is driven from a
+register and is valid during the cycle. APB cycles are ``pclk`` periods and
+are named with capital letters.
+
+Multi-slot ports are flat packed vectors. Slot or port *k* of a field of
+width *W* occupies bits [*k*\ ·\ *W* + *W* − 1 : *k*\ ·\ *W*], so slot 0 is in
+the low bits. Ports 0 to 4 are ALU0 to ALU4 and ports 5 to 7 are AGU0 to AGU2.
+Queue *p* serves port *p*.
+
+The following terms are used throughout.
+
+============  ============================================================
+Term          Meaning
+============  ============================================================
+presented     a slot with ``disp_valid`` set in a cycle in which the core
+              is out of reset
+D1            the cycle after a slot is presented, in which it is
+              allocated or dropped
+allocated     written into a free entry of its queue in D1
+dropped       discarded in D1 (the reasons are in section 5.1)
+requesting    allocated, not yet granted, not killed, every present source
+              ready, port enabled, and for a divide the divider not busy
+granted       selected as the oldest requesting micro-op of its queue
+              (cycle S)
+issued        shown on ``iss_`` of its port (cycle I, two cycles after the
+              grant)
+younger       index *A* is younger than flush index *F* when (*A* − *F*)
+              mod 256 lies in 1 to 128
+============  ============================================================
+
+Ports
+=====
+
+Dispatch port
+-------------
+
+The dispatch ports are on the west edge and are sampled on ``clk``. Each slot
+carries one renamed micro-op, and at most one slot of a group should name any
+queue.
+
+==================  ====  ======  =====  ============================================================
+Port                Dir   Width   Slot   Meaning
+==================  ====  ======  =====  ============================================================
+``disp_valid``      in    6       1      slot valid
+``disp_queue``      in    18      3      target queue, 0 to 7
+``disp_src0_tag``   in    48      8      source 0 tag
+``disp_src1_tag``   in    48      8      source 1 tag
+``disp_src_valid``  in    12      2      bit 2\ *k* is source 0 present, bit 2\ *k* + 1 is source 1
+                                         present. An absent source is ready.
+``disp_pred_last``  in    6       1      the source predicted to arrive last (0 for source 0, 1 for
+                                         source 1). That source is the fast source and the other is
+                                         the slow source.
+``disp_dst_tag``    in    48      8      destination tag
+``disp_dst_valid``  in    6       1      destination present
+``disp_lat``        in    12      2      latency class: 0 single-cycle, 1 multiply (queue 2 only), 2
+                                         divide (queue 3 only), 3 external or none
+``disp_rob``        in    48      8      reorder-buffer index, bit 7 is the wrap bit
+``disp_payload``    in    552     92     payload, passed to ``iss_payload`` unchanged
+==================  ====  ======  =====  ============================================================
+
+Credit port
+-----------
+
+The credit port is on the west edge.
+
+================  ====  ======  =====  ============================================================
+Port              Dir   Width   Queue  Meaning
+================  ====  ======  =====  ============================================================
+``credit_count``  out   40      5      credits returned this cycle for each queue, 0 to ``ENTRIES``
+================  ====  ======  =====  ============================================================
+
+Issue port
+----------
+
+The issue ports are on the east edge. The fields of a port are defined only in
+a cycle in which its ``iss_valid`` bit is set, and must not be used otherwise.
+The tags are shown as dispatched (source 0 and source 1), not as fast and
+slow.
+
+=================  ====  ======  =====  ================================
+Port               Dir   Width   Port   Meaning
+=================  ====  ======  =====  ================================
+``iss_valid``      out   8       1      a micro-op is issued on the port
+``iss_payload``    out   736     92     its payload
+``iss_src0_tag``   out   64      8      its source 0 tag
+``iss_src1_tag``   out   64      8      its source 1 tag
+``iss_dst_tag``    out   64      8      its destination tag
+``iss_dst_valid``  out   8       1      its destination valid bit
+``iss_rob``        out   64      8      its reorder-buffer index
+=================  ====  ======  =====  ================================
+
+Load tag port
+-------------
+
+The load tag ports are on the south edge. Every result produced outside the
+ALU ports returns here, on one of three lanes.
+
+================  ====  ======  =====  ==========
+Port              Dir   Width   Lane   Meaning
+================  ====  ======  =====  ==========
+``ld_valid``      in    3       1      lane valid
+``ld_tag``        in    24      8      result tag
+================  ====  ======  =====  ==========
+
+Flush port
+----------
+
+The flush ports are on the south edge.
+
+================  ====  ======  ===============================================
+Port              Dir   Width   Meaning
+================  ====  ======  ===============================================
+``flush_valid``   in    1       flush every micro-op younger than ``flush_rob``
+``flush_rob``     in    8       flush index *F*
+================  ====  ======  ===============================================
+
+Training port
+-------------
+
+The training ports are on the south edge. ``train_rob`` is defined only where
+``train_valid`` is set.
+
+================  ====  ======  =====  ============================================================
+Port              Dir   Width   Port   Meaning
+================  ====  ======  =====  ============================================================
+``train_valid``   out   8       1      the micro-op on ``iss_`` of this port in this cycle woke
+                                       late and is reported
+``train_rob``     out   64      8      its reorder-buffer index
+================  ====  ======  =====  ============================================================
+
+APB port
+--------
+
+The APB slave is on the north edge and runs on ``pclk``. It follows APB with
+``pready`` and ``pslverr``, without ``pprot`` or ``pstrb``.
+
+================  ====  ======  =======================================================
+Port              Dir   Width   Meaning
+================  ====  ======  =======================================================
+``apb_psel``      in    1       select
+``apb_penable``   in    1       access phase
+``apb_pwrite``    in    1       write
+``apb_paddr``     in    12      byte address of a word, bits 1:0 zero
+``apb_pwdata``    in    32      write data
+``apb_prdata``    out   32      read data, defined when ``apb_pready`` is set in a read
+``apb_pready``    out   1       transfer complete
+``apb_pslverr``   out   1       transfer error, defined when ``apb_pready`` is set
+================  ====  ======  =======================================================
+
+Scan port
+---------
+
+The scan ports are on the north edge. ``scan_en`` must be low in functional
+operation. In the RTL ``scan_out`` is tied low, and the chains are stitched in
+the layout.
+
+================  ====  ======  =====================================================
+Port              Dir   Width   Meaning
+================  ====  ======  =====================================================
+``scan_en``       in    1       scan enable, also the test enable of every clock gate
+``scan_in``       in    16      chain inputs, bit *k* feeds chain *k*
+``scan_out``      out   16      chain outputs, bit *k* ends chain *k*
+================  ====  ======  =====================================================
+
+Clocks and resets
+-----------------
+
+``clk`` and ``rst_n`` enter at the southwest corner. ``pclk`` and ``presetn``
+enter on the north edge. The two clocks are asynchronous. In ``shift`` both
+run at 100 MHz from the tester.
+
+================  ====  ======  ============================================================
+Port              Dir   Width   Meaning
+================  ====  ======  ============================================================
+``clk``           in    1       core clock, 847 ps
+``rst_n``         in    1       core reset, active low, may be asserted asynchronously,
+                                synchronized by two ``clk`` flops
+``pclk``          in    1       APB clock, 10 ns
+``presetn``       in    1       APB reset, active low, synchronized by two ``pclk`` flops
+================  ====  ======  ============================================================
+
+Timing in cycles
+================
+
+Dispatch to issue
+-----------------
+
+A slot presented in cycle *t* is allocated in D1 (*t* + 1), may request in
+*t* + 2, and if granted then is read in *t* + 3 and issued in *t* + 4. A
+micro-op that is requesting in *t* + 2 and is the oldest requesting micro-op of
+its queue is therefore on ``iss_`` exactly four cycles after it was presented.
+A micro-op granted in *g* is on ``iss_`` in *g* + 2. Within a queue a slot
+presented earlier is older, and the oldest requesting micro-op is granted,
+one a cycle for each port. Operand-ready traffic of six slots a cycle, each to a
+different queue, issues at six micro-ops a cycle.
+
+Source readiness
+----------------
+
+The fast bus is internal, but every wakeup time follows from it. It has eight
+slots, and in each cycle they carry the tags listed below.
+
+========  ============================================================
+Slot      Tag carried in cycle *c*
+========  ============================================================
+0 to 4    the destination of a micro-op granted in *c* on that ALU
+          port with class 0 and ``disp_dst_valid`` set
+2         the destination of a multiply granted in *c* − 2
+3         the destination of a divide granted in *c* − 19
+5 to 7    the tag on ``ld_`` lane 0 to 2 in *c* − 1
+========  ============================================================
+
+Queues 5 to 7 never broadcast. Class 1 outside queue 2 and class 2 outside
+queue 3 behave as class 3. A micro-op without a valid destination broadcasts
+nothing.
+
+A present source becomes ready by the rules below. An absent source is ready
+from D1. When both sources are present and their tags are equal, the slow
+source is ready whenever the fast source is.
+
+========================  ============================================================
+Source                    Ready
+========================  ============================================================
+fast, in the array        at the end of the cycle in which its tag is on the fast bus,
+                          so the micro-op may request in the next cycle
+slow, in the array        at the end of the cycle after the one in which its tag is on
+                          the fast bus, so the micro-op may request two cycles after
+                          the broadcast
+fast, in D1               if the tag's bit is set in the ready table at the start of
+                          D1, or the tag is on the fast bus in D1
+slow, in D1               if the tag's bit is set in the ready table at the start of
+                          D1
+either, in D1             not ready, whatever the table and bus show, when the tag
+                          equals the valid destination of an older slot (lower slot
+                          number) of the same group, in any queue
+========================  ============================================================
+
+The ready table holds one bit for each tag and is all ones after a core
+reset. Each fast bus slot sets its tag's bit at the end of the cycle. Each
+slot in D1 with ``disp_dst_valid`` set clears its destination's bit at the end
+of D1, whether it is allocated or dropped, and the clear wins over a set in
+the same cycle. While BIST runs, slots in D1 are ignored and clear nothing.
+Tag 0 is not special.
+
+The earliest grant of a dependent follows from these rules and is given below
+for each kind of producer. The same figures hold whether the dependent is in
+the array or in D1 when the tag is broadcast.
+
+==============================  ============  ==============  ==============  ===============
+Producer                        Tag on bus    Fast dependent  Slow dependent  Producer issued
+                                              granted         granted
+                                              (issued)        (issued)
+==============================  ============  ==============  ==============  ===============
+single-cycle, granted in *g*    *g*           *g* + 1 (*g* +  *g* + 2 (*g* +  *g* + 2
+                                              3)              4)
+multiply, granted in *g*        *g* + 2       *g* + 3 (*g* +  *g* + 4 (*g* +  *g* + 2
+                                              5)              6)
+divide, granted in *g*          *g* + 19      *g* + 20 (*g*   *g* + 21 (*g*   *g* + 2
+                                              + 22)           + 23)
+load tag on ``ld_`` in *l*      *l* + 1       *l* + 2 (*l* +  *l* + 3 (*l* +  none
+                                              4)              5)
+==============================  ============  ==============  ==============  ===============
+
+Multiply, divide and reservation
+--------------------------------
+
+A slot that carries a multiply or divide tag in a cycle is reserved. In that
+cycle port 2 (for a multiply) or port 3 (for a divide) grants no micro-op that
+would broadcast, that is of class 0 with a valid destination, and it may grant
+the oldest requesting micro-op that does not broadcast. In a cycle in which the
+reservation skips the oldest requesting micro-op of the port, the port grants
+no multiply (port 2) or divide (port 3) either. The skipped micro-op, while it
+stays the oldest requesting micro-op and its port stays enabled, is granted
+within two cycles.
+
+Port 3 grants no divide in *g* + 1 to *g* + 19 after a divide granted in *g*,
+so the next divide is granted in *g* + 20 at the earliest. While the divider is
+busy a divide does not request, and other micro-ops of queue 3 are granted as
+usual.
+
+Training
+--------
+
+For each present source let *b* be the cycle in which the tag that made it
+ready was on the fast bus. A source found ready in the ready table in D1
+counts as *b* = D1 − 1. A micro-op is reported when both sources are present,
+their tags differ, and *b* of the slow source is greater than *b* of the fast
+source. Absent sources and equal tags are never reported.
+
+A reported micro-op sets ``train_valid[p]`` and ``train_rob[p]`` in the cycle
+in which it is on ``iss_`` of port *p*. Nothing is reported for a micro-op
+that never issues.
+
+The table below gives the outcome for a gap between the two broadcasts, where
+the gap is *b* of the slow source minus *b* of the fast source, and the fast
+source's tag is broadcast in *c* in the array.
+
+======  ==================  ========
+Gap     Earliest grant      Reported
+======  ==================  ========
+−2      *c* + 1             no
+−1      *c* + 1             no
+0       *c* + 2             no
++1      *c* + 3             yes
++2      *c* + 4             yes
+======  ==================  ========
+
+Credits
+-------
+
+The count for a queue in cycle *c* is the number of its entries freed at the
+end of *c* − 1 plus the number of its slots dropped with a credit in D1 in
+*c* − 1. An entry is freed at the end of its R, so the credit of an issued
+micro-op appears in the cycle in which it is on ``iss_``. Every presented slot
+returns exactly one credit, except one dropped because its queue was full,
+which returns none. After a core reset every queue returns ``ENTRIES``
+credits as one count (section 6.1).
+
+Flush
+-----
+
+A flush is ``flush_valid`` in cycle *f* with index *F*. It affects every
+micro-op presented in cycle *f* or earlier that is younger than *F* and has not
+been on ``iss_`` before *f* + 1. From *f* + 1 on, no affected micro-op
+requests, is granted, broadcasts, is on ``iss_`` or ``train_``, or stays
+allocated. From *f* + 1 on, no pending multiply or divide tag of a micro-op
+younger than *F* is broadcast, even of a divide already issued, and a flushed
+pending divide frees the divider, so a divide can be granted in *f* + 1. The
+execution unit must abandon such a divide too. A single-cycle micro-op granted
+in *f* still broadcasts in *f* but never reaches ``iss_``. Micro-ops presented
+in *f* + 1 or later are not affected.
+
+Each affected micro-op returns its credit exactly once, in *f* + 1 to *f* + 3.
+Section 5.4 gives the usual cycle for each stage, and a check must accept any
+cycle in that window.
+
+No load tag of a flushed micro-op may appear on ``ld_`` after cycle *f*. Load
+tags carry no reorder-buffer index, so a tag on ``ld_`` in *f* is broadcast in
+*f* + 1 whatever the flush.
+
+APB transfers
+-------------
+
+A transfer has a setup phase of one cycle (``apb_psel`` set, ``apb_penable``
+clear) and an access phase from the next cycle until ``apb_pready`` is set.
+The access phase lasts as follows, where the core's state is as seen by the
+APB side.
+
+===========================================================  ============  ==============  ==============================================
+Transfer                                                     Core          Access phase    Response
+===========================================================  ============  ==============  ==============================================
+``PORT_EN`` access, ``ID`` read                              any           1 cycle         ``apb_pslverr`` 0
+``BIST_CTRL`` or ``ERROR`` access, ``BIST_STATUS`` read      out of reset  1 cycle         ``apb_pslverr`` 0
+counter read                                                 out of reset  2 to 10 cycles  snapshot, ``apb_pslverr`` 0
+``BIST_CTRL``, ``BIST_STATUS``, ``ERROR`` or counter access  in reset      1 cycle         ``apb_prdata`` 0, ``apb_pslverr`` 1, no effect
+``BIST_STATUS``, ``ID`` or counter write                     any           1 cycle         ``apb_pslverr`` 1, no effect
+unmapped address                                             any           1 cycle         ``apb_prdata`` 0, ``apb_pslverr`` 1, no effect
+any transfer during the APB reset                            any           none            ``apb_pready`` stays low
+===========================================================  ============  ==============  ==============================================
+
+The APB side sees a change of the core's reset state within 3 ``pclk``
+cycles. A change of ``BIST_STATUS`` or ``ERROR`` in the core is visible to a
+read whose access phase starts 3 ``pclk`` cycles later.
+
+Port budgets
+------------
+
+The external delays of every port, counted from the mean clock arrival, are
+the specification's targets and are listed in the *Phlox-IQ Specification*,
+section 15.4.
+
+Registers
+=========
+
+Register map
+------------
+
+The registers are 32 bits wide at word addresses on ``pclk``. Bits not listed
+read 0 and ignore writes. The map is as follows.
+
+==============  ================  ======  ============  ===========================================
+Address         Name              Access  Reset         Contents
+==============  ================  ======  ============  ===========================================
+0x000           ``PORT_EN``       RW      0x0000_00FF   port enables
+0x004           ``BIST_CTRL``     W       0             BIST start, reads 0
+0x008           ``BIST_STATUS``   R       0             BIST busy, done, refused and fail bits
+0x00C           ``ERROR``         RW1C    0             sticky dispatch errors
+0x010           ``ID``            R       0x5048_1401   identity, at ``ENTRIES`` 20
+0x100 + 4\ *p*  ``ISSUED_``\ *p*  R       0             micro-ops issued on port *p* (*p* = 0 to 7)
+0x120           ``DISPATCHED``    R       0             slots allocated
+0x124           ``TRAINED``       R       0             ``train_valid`` bits set
+0x128           ``FLUSHES``       R       0             cycles with ``flush_valid``
+0x12C           ``DROPPED``       R       0             slots dropped in D1, for any reason
+==============  ================  ======  ============  ===========================================
+
+Every other address is unmapped, including any with bits 1:0 not zero.
+Writes to ``BIST_STATUS``, ``ID`` and the counters end with an error and have
+no effect, and ``BIST_CTRL`` reads 0.
+
+Fields
+------
+
+The fields of every register are listed below.
+
+===============  ======  =================  ======  ============================================================
+Register         Bits    Field              Access  Meaning
+===============  ======  =================  ======  ============================================================
+``PORT_EN``      7:0     ``EN``             RW      bit *p* enables port *p*. A disabled port's queue neither
+                                                    requests nor grants, and dispatch into it is still accepted.
+``BIST_CTRL``    0       ``START``          W       writing 1 requests a BIST start, writing 0 has no effect
+``BIST_STATUS``  0       ``BUSY``           R       the march runs
+``BIST_STATUS``  1       ``DONE``           R       the last accepted march has ended
+``BIST_STATUS``  2       ``REFUSED``        R       the last start found traffic or an enabled port
+``BIST_STATUS``  31:16   ``FAIL``           R       bit 16 + 2\ *q* is the low macro of queue *q*, bit 17 + 2\
+                                                    *q* its high macro. The bits read 0 while ``DONE`` is clear.
+``ERROR``        0       ``BIST_DROP``      RW1C    a slot was dropped during BIST
+``ERROR``        1       ``SLOT_CONFLICT``  RW1C    two or more slots of one group named one queue
+``ERROR``        2       ``QUEUE_FULL``     RW1C    a slot named a queue with no free entry
+``ID``           31:16   ``MAGIC``          R       0x5048
+``ID``           15:8    ``ENTRIES``        R       entries in each queue
+``ID``           7:0     ``VERSION``        R       0x01
+counters         31:0    ``COUNT``          R       event count, wraps at 2\ :sup:`32`
+===============  ======  =================  ======  ============================================================
+
+Counters and errors live in the core domain and are cleared by a core reset.
+``BIST_STATUS`` is core state too and reads 0 after a core reset. ``PORT_EN``
+lives in the APB domain and keeps its value through a core reset.
+
+Counter events
+--------------
+
+Each counter adds the events of one ``clk`` cycle at the end of that cycle, as
+listed below. No event is counted while the core is in reset.
+
+================  =============================================
+Counter           Adds in cycle *c*
+================  =============================================
+``ISSUED_``\ *p*  1 if ``iss_valid[p]`` is set in *c*
+``DISPATCHED``    the number of slots allocated in D1 in *c*
+``TRAINED``       the number of ``train_valid`` bits set in *c*
+``FLUSHES``       1 if ``flush_valid`` is set in *c*
+``DROPPED``       the number of slots dropped in D1 in *c*
+================  =============================================
+
+Every presented slot is counted exactly once, in ``DISPATCHED`` or in
+``DROPPED``.
+
+Crossings
+---------
+
+Writes reach the core through synchronizers, with the delays below. A ``clk``
+cycle *w* is the one in which the ``pclk`` edge that ends the write's access
+phase falls.
+
+==============  ============================================================
+Write           Effect in the core
+==============  ============================================================
+``PORT_EN``     new enables govern select from a cycle in *w* + 2 to *w* + 4
+                on
+``BIST_CTRL``   the start is sampled in a cycle *s* in *w* + 2 to *w* + 4
+``ERROR``       the written bits clear in the core by *w* + 4, and a read
+                whose access phase starts 4 ``pclk`` cycles after the write
+                shows the clear
+==============  ============================================================
+
+Outcomes where requests meet
+============================
+
+Where two requests can meet on one resource, the outcome is given below, or
+the order is stated to be free.
+
+Dispatch
+--------
+
+The dispatch cases are as follows. A dropped slot is counted in ``DROPPED``
+and never issues.
+
+===================================================================  ============================================================
+Case                                                                 Outcome
+===================================================================  ============================================================
+two or more slots of one group name one queue                        The lowest-numbered slot is allocated. The others are
+                                                                     dropped with their credits returned in the next cycle, and
+                                                                     ``SLOT_CONFLICT`` is set.
+a slot names a queue with no free entry                              The slot is dropped without a credit and ``QUEUE_FULL`` is
+                                                                     set. This happens only when the sender sent without a
+                                                                     credit. An entry freed at the end of a cycle is free in the
+                                                                     next D1.
+both of the above in one queue                                       The lowest-numbered slot is dropped without a credit
+                                                                     (``QUEUE_FULL``), the others with their credits
+                                                                     (``SLOT_CONFLICT``).
+a slot whose D1 falls while BIST is busy                             The slot is dropped with its credit returned in the next
+                                                                     cycle, and only ``BIST_DROP`` is set.
+a slot during a core reset                                           The slot is ignored. No credit is returned and nothing is
+                                                                     counted.
+a source names the destination of an older slot of the same group    The source is not ready in D1 and waits for that producer's
+                                                                     broadcast.
+a source names the destination of its own slot or of a younger slot  The source reads the table as it stood at the start of D1.
+two slots of one group have the same destination                     Both clear the bit. Rename never sends this.
+a destination clear and a broadcast of the same tag in one cycle     The bit ends clear. Entries that compare the tag on the bus
+                                                                     in that cycle still wake.
+a dropped slot with a valid destination                              Its destination still clears the bit, except while BIST
+                                                                     runs.
+===================================================================  ============================================================
+
+Wakeup
+------
+
+The wakeup cases are as follows.
+
+==============================================  ============================================================
+Case                                            Outcome
+==============================================  ============================================================
+two present sources with equal tags             The micro-op is ready when the fast source is, and is never
+                                                reported.
+one source absent                               The present source alone decides, in its own role. The block
+                                                does not change ``disp_pred_last``, so a micro-op whose only
+                                                present source is the slow one wakes from the delayed copy.
+                                                It is never reported.
+both sources absent                             The micro-op is ready in D1 and may request in *t* + 2.
+a load tag and an ALU tag equal in one cycle    Both slots carry the tag. A dependent wakes once, the bit is
+                                                set once, and no order or error arises. The same holds for
+                                                two ``ld_`` lanes with one tag.
+a tag broadcast in the D1 cycle of a dependent  A fast source sees it on the live bus. A slow source sees it
+                                                on the delayed copy in the next cycle, in the array.
+==============================================  ============================================================
+
+Select
+------
+
+The select cases are as follows.
+
+=========================================================================  ============================================================
+Case                                                                       Outcome
+=========================================================================  ============================================================
+reservation against a single-cycle select                                  In a reserved cycle the port skips micro-ops of class 0 with
+                                                                           a valid destination, and may grant the oldest requesting
+                                                                           micro-op that does not broadcast (section 3.3).
+a run of multiplies against an older single-cycle micro-op                 By the starvation rule the port grants no multiply while the
+                                                                           reservation skips the oldest requesting micro-op, so that
+                                                                           micro-op is granted within two cycles.
+a reserved slot whose multiply or divide was flushed                       No tag is broadcast, and the slot is not reserved in that
+                                                                           cycle.
+a multiply or divide without a valid destination                           Nothing is broadcast and nothing is reserved. A divide still
+                                                                           makes the divider busy.
+a divide while the divider is busy                                         The divide does not request, and does not count as the
+                                                                           oldest requesting micro-op for the starvation rule.
+a divide in queue 2, a multiply in queue 3, or any class in queues 5 to 7  It behaves as class 3 and broadcasts nothing.
+a port disabled                                                            Its queue neither requests nor grants. Micro-ops already
+                                                                           granted still issue, and pending multiply and divide tags
+                                                                           are still broadcast.
+``PORT_EN`` written mid-traffic                                            From the cycle in which the new value governs select
+                                                                           (section 4.4), the port stops or starts granting. A micro-op
+                                                                           granted before still issues two cycles after its grant.
+=========================================================================  ============================================================
+
+Flush against each stage
+------------------------
+
+The outcome for a micro-op younger than *F* depends on where it is in cycle
+*f*, as follows. A micro-op at *F* itself, or older, is not affected. The
+credit cycles are the usual ones within the window of *f* + 1 to *f* + 3.
+
+======================================  ==============  ==================  ==============  =============================
+Place in cycle *f*                      ``iss_``        Broadcast           Credit          Counted in
+======================================  ==============  ==================  ==============  =============================
+D0, presented in *f*                    never           none                *f* + 2         ``DROPPED``
+                                                                            (dropped in
+                                                                            D1)
+D1, presented in *f* − 1                never           none                *f* + 1 or *f*  ``DISPATCHED`` or ``DROPPED``
+                                                                            + 2
+array, not granted                      never           none                *f* + 2         ``DISPATCHED``
+S, granted in *f*                       never           a single-cycle tag  *f* + 2         ``DISPATCHED``
+                                                        still in *f*, a
+                                                        multiply or divide
+                                                        tag never
+R, granted in *f* − 1                   never (none in  made in *f* − 1     *f* + 1         ``DISPATCHED``
+                                        *f* + 1)
+I, on ``iss_`` in *f*                   in *f*          as usual            in *f*          ``DISPATCHED``
+multiply granted in *f* − 1 or *f*      never           cancelled (due in   as R or S       ``DISPATCHED``
+                                                        *f* + 1 or *f* +
+                                                        2)
+divide granted in *g*, *f* − 18 to *f*  *g* + 2 if *g*  cancelled, divider  as its stage    ``DISPATCHED``
+                                        ≤ *f* − 2,      free from *f* + 1
+                                        else never
+======================================  ==============  ==================  ==============  =============================
+
+Further flush cases are as follows.
+
+=========================================================  ============================================================
+Case                                                       Outcome
+=========================================================  ============================================================
+a full reorder buffer flushed from its last retired index  The micro-op at distance 128 is younger and is flushed.
+flushes in consecutive cycles                              Each acts as if alone. ``FLUSHES`` counts each cycle.
+a flush that matches nothing                               Only ``FLUSHES`` changes.
+a flush while BIST is busy                                 Nothing is killed. ``FLUSHES`` counts it.
+a flush during a core reset                                It is ignored and not counted.
+a load tag on ``ld_`` in *f*                               It is broadcast in *f* + 1 and sets its bit.
+a load tag of a flushed micro-op after *f*                 Not allowed by the interface. The testbench's load unit
+                                                           asserts it never sends one.
+=========================================================  ============================================================
+
+Memories
+--------
+
+The memory cases are as follows.
+
+======================================================  ============================================================
+Case                                                    Outcome
+======================================================  ============================================================
+a read and a write of one macro word on one clock edge  Never happens. An entry's words are read at the end of S,
+                                                        the entry is freed at the end of R, and a new allocation
+                                                        writes at the end of a later D1. BIST never addresses one
+                                                        word with both ports on one edge. Were it to happen, the
+                                                        read would return the old data.
+BIST against dispatch                                   BIST holds both ports of every macro while busy, and every
+                                                        slot whose D1 falls then is dropped.
+======================================================  ============================================================
+
+APB and BIST
+------------
+
+The APB and BIST cases are as follows.
+
+=================================================================  ============================================================
+Case                                                               Outcome
+=================================================================  ============================================================
+a counter read against a count                                     The value is the count at the end of one ``clk`` cycle
+                                                                   between the start of the access phase and the cycle in which
+                                                                   ``apb_pready`` is set, modulo 2\ :sup:`32`.
+an ``ERROR`` clear against a new error in one cycle                The new error wins and the bit stays set.
+a BIST start against traffic                                       The start is sampled in cycle *s*. It is accepted only if
+                                                                   every port enable is 0 as seen in the core, no queue holds
+                                                                   an allocated entry, no slot is in D1 in *s*, and nothing is
+                                                                   in R or I. Otherwise ``REFUSED`` is set and nothing else
+                                                                   changes.
+an accepted BIST start                                             It clears ``DONE``, ``REFUSED`` and ``FAIL``, and sets
+                                                                   ``BUSY`` from *s* + 1.
+a refused BIST start                                               It sets ``REFUSED``. ``DONE`` and ``FAIL`` keep the result
+                                                                   of the last completed march.
+the end of the march                                               ``BUSY`` clears and ``DONE`` sets in the same cycle, with
+                                                                   the ``FAIL`` bits. The march ends within 1,000 cycles of
+                                                                   *s*.
+a slot presented in *s* − 1                                        It is in D1 in *s*, so the start is refused.
+a slot presented in *s* or later while ``BUSY``                    It is dropped with its credit returned, and ``BIST_DROP`` is
+                                                                   set.
+``ld_`` or a flush against a BIST start                            Neither blocks acceptance.
+a BIST start while ``BUSY``                                        It is ignored.
+a BIST start during a core reset                                   The write ends with ``apb_pslverr`` 1 once the reset is
+                                                                   seen, and the start is lost. Neither ``BUSY`` nor
+                                                                   ``REFUSED`` is set.
+an APB reset while BIST runs                                       The march goes on to its end. ``PORT_EN`` returns to 0xFF.
+a core reset while BIST runs                                       The march stops, and ``BIST_STATUS`` reads 0.
+an APB register access during a core reset                         ``PORT_EN`` and ``ID`` accesses complete normally, and a
+                                                                   ``PORT_EN`` write reaches the core after the reset. Accesses
+                                                                   to ``BIST_CTRL``, ``BIST_STATUS`` and ``ERROR`` end at once
+                                                                   with ``apb_prdata`` 0 and ``apb_pslverr`` 1 once the reset
+                                                                   is seen, and have no effect. Within 3 ``pclk`` cycles of the
+                                                                   reset's start or end either outcome may occur.
+a counter read during a core reset                                 It ends at once with ``apb_prdata`` 0 and ``apb_pslverr`` 1.
+a core reset during a counter read                                 The read ends with ``apb_prdata`` 0 and ``apb_pslverr`` 1
+                                                                   within 3 ``pclk`` cycles of the core's internal reset, or
+                                                                   completes with the snapshot if that arrived first. The order
+                                                                   is free.
+a counter read within 3 ``pclk`` cycles after the core reset ends  It ends either with the error or with a snapshot. The order
+                                                                   is free.
+an APB reset during a counter read                                 The read is abandoned on both sides. The next read returns a
+                                                                   fresh snapshot.
+=================================================================  ============================================================
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+may be asserted alone, in mid-traffic, and the other domain goes on.
+
+Core reset alone
+----------------
+
+Let ``rst_n`` be first sampled low at the edge that ends cycle *a*, and first
+sampled high again at the edge that ends cycle *d*. The core's internal reset
+is active from *a* + 2 to *d* + 1, and *r* = *d* + 2 is the first cycle with
+it released. The ports behave as follows.
+
+========================  ============================================================
+Cycles                    Behaviour
+========================  ============================================================
+*a* + 1 and *a* + 2       the outputs may still show the traffic of the last cycles
+                          before the reset
+*a* + 3 to *r* + 7        ``credit_count``, ``iss_valid`` and ``train_valid`` are 0
+*a* + 2 to *d* + 1        ``disp_``, ``ld_`` and ``flush_`` are ignored
+*r* + 8                   every queue shows ``credit_count`` = ``ENTRIES``
+========================  ============================================================
+
+The reset empties the queues, sets the ready table to all ones, clears the
+counters, the error bits and ``BIST_STATUS``, frees the divider and stops
+BIST. No micro-op presented before *r* is issued after *a* + 2. The APB
+registers keep their values, and the core sees ``PORT_EN`` again before
+*r* + 4. The sender shares ``rst_n`` and must ignore ``credit_count`` while it
+is in reset itself. Its counters must be at zero by *r* + 8.
+
+APB reset alone
+---------------
+
+Let ``presetn`` be first sampled low at the ``pclk`` edge that ends cycle *A*,
+and first sampled high again at the edge that ends cycle *E*. The APB
+internal reset is active from *A* + 2 to *E* + 1. In that time
+``apb_pready`` is low, no transfer is accepted, and the registers hold their
+reset values. A transfer in flight when the reset starts is abandoned, and a
+write in flight may or may not have taken effect. ``PORT_EN`` returns to 0xFF,
+which the core sees within 4 cycles. The core's queues, counters, errors and
+BIST are untouched.
+
+First access after each reset
+-----------------------------
+
+The first accesses allowed after each reset are listed below, with their
+outcome.
+
+===================================  ============================================================
+Port                                 First access and outcome
+===================================  ============================================================
+``disp_``                            a slot presented in *r* or later is processed. The first
+                                     credits appear in *r* + 8, and a slot may be presented in
+                                     the next cycle.
+``ld_``, ``flush_``                  take effect from *r* on
+APB after an APB reset               a transfer whose setup phase is in *E* + 1 or later is
+                                     served normally. ``PORT_EN`` reads 0xFF.
+APB counter read after a core reset  served normally when its access phase starts 3 ``pclk``
+                                     cycles or more after *r*, and returns the events since *r*
+===================================  ============================================================
+
+Properties that always hold
+===========================
+
+The testbench checks the following properties in every run.
+
+* Every reorder-buffer index that is presented and not flushed or dropped
+  issues exactly once, on the port of its queue, with the fields it was
+  dispatched with.
+* For each queue in each cycle, the sender's credits, the credits on
+  ``credit_count``, the slots in D0 and D1 and the allocated entries add up to
+  ``ENTRIES``, allowing the flush window of section 3.6.
+* No micro-op is granted before its sources are ready by the rules of section
+  3.2, and within a queue no micro-op is granted while an older one is
+  requesting, except as section 3.3 allows.
+* ``credit_count``, ``iss_valid``, ``train_valid``, ``apb_pready`` and
+  ``apb_pslverr`` are never unknown after the resets.

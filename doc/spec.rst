@@ -1,0 +1,705 @@
+===========================================
+Phlox-IQ Issue Scheduler: Specification
+===========================================
+
+.. sectnum::
+   :suffix: .
+
+Function
+========
+
+Phlox-IQ is the integer and address issue scheduler of one core. It holds
+renamed micro-ops in eight issue queues, wakes them as their source tags are
+broadcast, and sends the oldest ready micro-op of each queue to its execution
+port every cycle. Dispatch delivers up to six micro-ops a cycle over a
+valid and credit interface, at most one for each queue, and the block sustains
+six micro-ops a cycle from dispatch to issue on operand-ready traffic. The
+block is one flat level in ASAP7, clocked at 1.18 GHz (847 ps).
+
+Every entry holds two 8-bit source tags, a destination tag, an 8-bit
+reorder-buffer index and a predicted-last bit that comes with the micro-op.
+The source named by that bit watches the fast bus of eight result tags. The
+other source is compared one cycle later with a delayed copy of the bus. A
+micro-op whose other source arrived last is reported for predictor training
+when it issues. A flush removes every micro-op younger than a reorder-buffer
+index. The 92-bit payload of each entry is kept in two SRAM macros. An APB
+slave on its own clock holds the port enables, the event counters, the BIST
+control and the error bits.
+
+The block's size parameter and the widths that follow from it are listed
+below.
+
+====================  ============  ==================================================
+Parameter             Value         Meaning
+====================  ============  ==================================================
+``ENTRIES``           20            entries in each queue, accepted range 12 to 24,
+                                    entry index 5 bits
+tag                   8 bits        256 tags, tag 0 is an ordinary tag
+reorder-buffer index  8 bits        bit 7 is the wrap bit, bits 6:0 index a 128-entry
+                                    reorder buffer
+payload               92 bits       bits 45:0 in the low macro, bits 91:46 in the high
+                                    macro
+====================  ============  ==================================================
+
+``ENTRIES`` is fixed after trial synthesis. The value used throughout this
+specification is 20, pending the synthesis count, and every figure that
+depends on it is derived in section 11.
+
+Queues and ports
+================
+
+The eight queues are numbered as their ports. Queue *p* issues only to port
+*p*. The units behind the ports and what each port puts on the fast bus are
+given in the following table.
+
+======  ======  ====================  =====  ===================================
+Queue   Port    Unit                  Slot   Broadcasts
+======  ======  ====================  =====  ===================================
+0       ALU0    ALU and branch unit   0      single-cycle results
+1       ALU1    ALU and branch unit   1      single-cycle results
+2       ALU2    ALU and multiplier    2      single-cycle results and multiplies
+3       ALU3    ALU and divider       3      single-cycle results and divides
+4       ALU4    ALU                   4      single-cycle results
+5       AGU0    address generation    none   nothing
+6       AGU1    address generation    none   nothing
+7       AGU2    address generation    none   nothing
+======  ======  ====================  =====  ===================================
+
+Slots 5 to 7 of the fast bus carry the three load result tags that arrive on
+``ld_``. Every result produced outside the ALU ports (loads and any other
+writer of an integer register) returns on ``ld_``. The address-generation
+queues never broadcast, whatever latency class their micro-ops carry.
+
+Each micro-op carries a 2-bit latency class. Class 0 is a single-cycle result
+on its own port. Class 1 is a multiply and class 2 a divide, and each has that
+meaning only in queue 2 and queue 3 respectively. Class 3 marks a result that
+returns on ``ld_``, or none. Classes 1 and 2 in any other queue behave as
+class 3.
+
+The ports are grouped by interface, each group on one edge of the block, as
+listed below. Every port, its width and its timing are given in the
+*Phlox-IQ Interface*, section 2.
+
+==============  ==============  ====  ============================================================
+Group           Edge            Dir   Contents
+==============  ==============  ====  ============================================================
+``disp_``       west            in    six dispatch slots
+``credit_``     west            out   one 5-bit credit count for each queue
+``iss_``        east            out   one issued micro-op for each port
+``ld_``         south           in    three load result tags
+``flush_``      south           in    flush valid and reorder-buffer index
+``train_``      south           out   late-wake report for each port
+``apb_``        north           both  APB slave on ``pclk``
+``scan_``       north           both  scan enable and 16 chains
+clocks, resets  corner, north   in    ``clk`` and ``rst_n`` at the southwest corner, ``pclk`` and
+                                      ``presetn`` on the north edge
+==============  ==============  ====  ============================================================
+
+Pipeline
+========
+
+A micro-op passes through five stages. Dispatch order within a queue is age
+order, and the oldest requesting entry of a queue is granted. The stages are
+as follows, for a micro-op presented in cycle *t*.
+
+========  =====  ============================================================
+Cycle     Stage  Work
+========  =====  ============================================================
+*t*       D0     slots are registered at the west edge
+*t* + 1   D1     each queue takes the slot that names it, allocates its
+                 lowest free entry, and writes the entry, its age-matrix row
+                 and column, and both payload macros
+*t* + 2   S      ready entries request and the oldest is granted, and a
+                 single-cycle destination tag is broadcast on the fast bus
+*t* + 3   R      both macros are read at the granted entry, and the entry's
+                 tags and index are read from flops
+*t* + 4   I      the issue registers drive ``iss_`` at the east edge
+========  =====  ============================================================
+
+An operand-ready micro-op that is the oldest ready in its queue therefore
+issues four cycles after it is presented, within the bound of six. Each entry
+holds a valid bit, an issued bit, a kill bit, the fast tag and the slow tag
+with a ready bit each, the destination tag and its valid bit, the latency
+class, the reorder-buffer index and a late-wake bit. Its payload lives in both
+macros at the word equal to the entry index.
+
+The grant sets the issued bit, which removes the entry from select at once.
+The entry stays allocated until the end of R, after its payload has been read,
+so a new allocation never writes a word in the cycle it is read. Select is an
+age matrix of ``ENTRIES`` rows in each queue. A new entry is younger than every
+valid entry of its queue.
+
+Wakeup and select
+=================
+
+Wakeup and select close in one cycle. In S the grant picks the destination
+tag, the tag crosses the die on the fast bus, every entry compares it with its
+fast tag, and the ready bit is written at the end of S. A dependent in any
+queue can therefore request and be granted in the next cycle.
+
+Fast bus and delayed copy
+-------------------------
+
+The fast bus has eight slots of a valid bit and an 8-bit tag. Slots 0 to 4
+are driven by the ALU ports in the cycle of the grant, or by a maturing
+multiply or divide. Slots 5 to 7 are the ``ld_`` lanes, registered at the
+south edge, so a load tag on the pins in cycle *l* is on the bus in *l* + 1.
+The bus is registered into a delayed copy, and the slow source is compared
+only with that copy, one cycle after the fast source would have been.
+
+When both sources are present and carry the same tag, the slow source follows
+the fast one. Such a micro-op is ready as soon as its fast source is, and is
+never late or reported. A source that dispatch marks absent is ready from the
+start.
+
+Tag ready table
+---------------
+
+Rename sends no ready bits, because it cannot see the block's own broadcasts
+in time. The block keeps a tag ready table of 256 bits instead, next to the
+dispatch registers. It is all ones after a core reset. Every fast bus slot
+sets its tag's bit at the end of the cycle, and every slot in D1 with a valid
+destination clears its destination's bit at the end of D1. A clear wins over a
+set of the same bit in the same cycle.
+
+In D1 each present source reads the table as it stood at the start of the
+cycle. The fast source is also compared with the live fast bus, so a tag
+broadcast in the D1 cycle itself is not missed. A source that names the
+destination of an older slot (a lower slot number) of the same dispatch group
+is not ready, whatever the table and the bus say, because that producer has
+not been selected yet.
+
+Multiply, divide and slot reservation
+-------------------------------------
+
+The multiplier is pipelined with a latency of three. A multiply granted in
+cycle *g* issues in *g* + 2 and its tag is on slot 2 in *g* + 2. The divider
+is not pipelined and has a latency of 20. A divide granted in *g* has its tag
+on slot 3 in *g* + 19, and port 3 grants no other divide in *g* + 1 to
+*g* + 19.
+
+A slot that carries a multiply or divide tag in a cycle is reserved. In that
+cycle the port's select skips micro-ops that would broadcast (class 0 with a
+valid destination). A run of multiplies could hold such a micro-op back
+indefinitely, so a starvation rule applies. In a cycle in which the
+reservation skips the oldest requesting micro-op of port 2 or 3, that port
+grants no multiply or divide either. The slot is then free within two cycles
+and the skipped micro-op issues. A multiply or divide without a valid
+destination reserves nothing.
+
+Late wake and training
+======================
+
+The block reports a micro-op whose prediction was wrong, so that the
+predictor can be trained. A micro-op is reported when both sources are
+present, their tags differ, and the slow source's tag was broadcast in a
+later cycle than the fast source's. A source found ready in the table in D1
+counts as broadcast in the cycle before D1. A micro-op whose two tags were
+broadcast in the same cycle wakes one cycle late, because the slow source
+waits for the delayed copy, but it is not reported, because neither source
+arrived last.
+
+A reported micro-op raises ``train_valid`` for its port with its
+reorder-buffer index on ``train_rob``, in the cycle in which it is on
+``iss_``. The late-wake bit is set in the entry when the slow source becomes
+ready and the rule above holds, and it travels with the entry to I.
+
+Flush
+=====
+
+A flush arrives in cycle *f* with a reorder-buffer index *F*. An index *A* is
+younger than *F* when (*A* minus *F*) modulo 256 lies in 1 to 128. The upper
+end of that range is needed because a full reorder buffer flushed from its
+last retired index holds a micro-op at a distance of exactly 128.
+
+The flush is compared with every entry, every pipeline stage and every pending
+multiply and divide broadcast in cycle *f*, and the result is registered as
+one kill bit for each. From *f* + 1 on, the kill bits mask select, broadcast,
+issue and training directly from flops, so the flush adds no compare to the
+wakeup loop. The flush input is not registered on its way to the compares,
+which leaves about 400 ps for about 110 ps of wire up the spine and 90 ps of
+compare.
+
+A killed entry that was already granted is freed at the end of its R, and
+every other killed entry at the end of *f* + 1, so every entry is freed
+exactly once. A flushed pending divide frees the divider. Micro-ops presented
+after cycle *f* are not affected. The outcome at each stage is given in the
+*Phlox-IQ Interface*, section 5.4.
+
+Credits
+=======
+
+The sender keeps one credit counter for each queue. A slot may be sent to a
+queue only when the sender holds a credit for it. Every micro-op that took a
+credit returns exactly one, in the cycle after its entry is freed or after it
+is dropped in D1, so each queue returns a count of up to ``ENTRIES`` in one
+cycle. The count for a micro-op that issues normally appears on
+``credit_count`` in the cycle in which it is on ``iss_``.
+
+``rst_n`` is shared with the dispatching stage. Each queue returns all
+``ENTRIES`` credits as one count eight cycles after the block's internal reset
+ends, which leaves the sender time to leave reset with its counters at zero.
+
+Memories and BIST
+=================
+
+Each queue's payload sits in two ``fakeregfile_32x46`` macros, one for bits
+45:0 and one for bits 91:46, so there are 16 macros. Only ``ENTRIES`` of the
+32 words carry micro-ops. The write port is used in D1 and the read port in
+R, both on ``clk``. The macro has a typical timing view alone, so it is timed
+with a 10% derate, and its inputs need about 50 ps of hold at every corner.
+The project writes its own simulation model of the macro from the pins of its
+LEF.
+
+Each macro sits behind a wrapper that holds the BIST multiplexers and a 46-bit
+comparator. The instances are named as follows.
+
+===========================================  ===============================
+Instance                                     Contents
+===========================================  ===============================
+``u_queue``\ *q*\ ``/u_payload_lo/u_macro``  payload bits 45:0 of queue *q*
+``u_queue``\ *q*\ ``/u_payload_hi/u_macro``  payload bits 91:46 of queue *q*
+===========================================  ===============================
+
+One BIST controller on ``clk`` runs March C- over all 32 words of every macro
+at once, with a solid background. The elements are write 0 upward, read 0
+and write 1 upward, read 1 and write 0 upward, read 0 and write 1 downward,
+read 1 and write 0 downward, and read 0 upward. BIST starts from an APB
+register and reports busy, done, refused, and one fail bit for each macro.
+
+A start is accepted only when every port is disabled, no queue holds a valid
+entry, and no slot is in D1, R or I. A start that finds any work is refused
+with a status bit and changes nothing else. While BIST runs, every slot is
+dropped with its credit returned and a sticky error bit set, so that no
+payload write can meet the march. The test-only stuck-at fault used to check
+the BIST sits in the simulation model of the macro, not in the RTL.
+
+Clocks and resets
+=================
+
+The block has two clocks, asynchronous to each other, and a scan mode. Their
+figures are given below.
+
+========  ==========  ==========  ================================================
+Clock     func        shift       Use
+========  ==========  ==========  ================================================
+``clk``   847 ps      10 ns       core, queues, macros, counters, BIST
+``pclk``  10 ns       10 ns       APB registers and the APB side of every crossing
+========  ==========  ==========  ================================================
+
+The APB side holds the port enables, the read side of the counters, the BIST
+control and status, and the error bits. The crossings are listed below. Each
+is qualified by a synchronized signal, so no multi-bit value is sampled while
+it changes.
+
+==================  ================  ============================================================
+Crossing            Direction         Method
+==================  ================  ============================================================
+port enables        pclk to clk       2-flop synchronizer for each bit, each bit independent
+BIST start          pclk to clk       toggle through a 2-flop synchronizer, seen as a one-cycle
+                                      pulse
+BIST status         clk to pclk       2-flop synchronizers, fail bits read only when done is set
+error bits          clk to pclk       2-flop synchronizers of sticky bits
+error clear         pclk to clk       toggle or handshake through 2-flop synchronizers
+counter read        both              request and acknowledge, each through 2 flops, with the
+                                      snapshot held stable while the acknowledge crosses
+core reset state    clk to pclk       2-flop synchronizer, so that an APB read of core state
+                                      during a core reset ends at once
+==================  ================  ============================================================
+
+Each reset is synchronized in its own domain by two flops, and the logic
+behind it uses synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. The raw reset reaches only the D input of the first flop.
+A core reset alone empties the queues, clears the counters, the error bits
+and the BIST status, and stops BIST, while the APB registers keep their
+values. An APB reset alone returns the APB registers to their reset values
+(every port enabled) and abandons a counter read in flight on both sides. No
+port accepts a transfer while the logic behind it is in reset. The cycle by
+cycle behaviour of each reset is given in the *Phlox-IQ Interface*,
+section 6.
+
+Scan and clock gating
+=====================
+
+Full scan uses 16 chains balanced to within one flop. With about 11,700
+flops (section 11) a chain holds about 730 flops, and a shift at 100 MHz
+loads it in about 7.3 us. In ``shift`` both ``clk`` and ``pclk`` run at
+100 MHz from the tester and are timed together. The ``pclk`` flops sit at the
+head of chain 0, and a lockup latch follows them. Scan flops are swapped in
+and the chains are stitched by location in the layout, so the RTL declares
+the scan ports with ``scan_out`` tied low.
+
+Clock gates are ASAP7 ``ICGx1`` cells behind a wrapper, with the test enable
+on ``scan_en``, so every flop is clocked during shift. Each entry's fields are
+written only at allocation and have their own gate, which makes 160 gates at
+20 entries. ``scan_en`` is a high-fanout net and gets its own buffer tree.
+
+Sizes and margins
+=================
+
+Cell estimate
+-------------
+
+The block is sized at about 80,000 cells at 20 entries and 53,000 at 12. A
+straight line through both gives about 420 cells for each entry and about
+12,800 cells that do not scale. The entry's share is broken down below.
+
+================================================  ========
+Part of one entry                                 Cells
+================================================  ========
+state and age-matrix flops                        52
+fast tag compares (8 of 8 bits) and ready update  93
+slow tag compares (8 of 8 bits) and ready update  91
+flush compare                                     30
+request, select and age update                    40
+read-out multiplexing into R                      25
+fanout buffers and timing repair                  89
+total                                             420
+================================================  ========
+
+The cells that do not depend on ``ENTRIES`` are estimated as follows.
+
+======================================================  ========  ========
+Group                                                   Flops     Other
+======================================================  ========  ========
+dispatch registers (6 slots of 134 bits) and crossbar   804       2,400
+tag ready table and its 12 read ports                   256       2,600
+fast bus, delayed copy, load tags, multiply and divide  140       300
+R stage and issue registers                             1,328     600
+credit and training registers                           112       400
+APB, counters, BIST and synchronizers                   700       3,000
+clock gates                                             0         180
+total                                                   3,340     9,480
+======================================================  ========  ========
+
+At 20 entries the block therefore holds about 11,660 flops and 68,360 other
+cells, about 80,000 in all. At 12 entries the same figures give about 53,100.
+
+Area and core size
+------------------
+
+A scan flop (``SDFHx1``) takes 0.365 um\ :sup:`2` and the other cells average
+about 0.10 um\ :sup:`2`. The area follows from the cell estimate as shown.
+
+====================================  ==============
+Item                                  Area (um²)
+====================================  ==============
+11,660 scan flops                     4,250
+68,360 other cells                    6,970
+16 macros of 6.08 by 16.80 um         1,634
+total                                 12,854
+core at 62% utilization               20,730
+====================================  ==============
+
+A 2:1 core of that area is about 102 by 204 um. The core is set to 101.6 by
+205.2 um (760 rows of 0.27 um, which gives eight strips of 95 rows), which is
+61.7% utilized by the estimate. The die adds 1 um on every side and is
+103.6 by 207.2 um, twice as tall as wide. The 62% target applies to the
+routed design (cells, taps and macros over the core), so the outline is fixed
+at RTL freeze from the routed cell area of the first full pass.
+
+Widths
+------
+
+The widths below follow from the sizes above.
+
+====================  ========  ============================================================
+Item                  Width     Reason
+====================  ========  ============================================================
+entry index           5 bits    up to 24 entries, and the 32 macro words
+credit count          5 bits    the largest count in one cycle is ``ENTRIES`` (initial
+                                credits or a flush of a full queue), at most 24
+event counters        32 bits   the fastest (``TRAINED``, up to 8 a cycle) wraps after 0.45
+                                s at 1.18 GHz, and ``ISSUED_p`` after 3.6 s, so software
+                                reading every 0.1 s sees every difference
+divider busy counter  5 bits    counts the 19 cycles after a divide grant
+scan chain            730       11,660 flops over 16 chains
+                      flops
+====================  ========  ============================================================
+
+Floorplan
+=========
+
+Outline and strips
+------------------
+
+The outline is twice as tall as wide, so that the long west and east edges
+carry the dispatch and issue pins. The queues are eight horizontal strips of
+95 rows (25.65 um), stacked from south to north so that the ALU strips, which
+drive the fast bus, lie in the middle. Data flows from west to east in each
+strip. Coordinates in this section are measured from the southwest corner of
+the core.
+
+======  ==================  ======  ========  ================
+Strip   y (um)              Queue   Port      Macros (y, um)
+======  ==================  ======  ========  ================
+0       0.00 to 25.65       5       AGU0      8.85 to 25.65
+1       25.65 to 51.30      6       AGU1      25.65 to 42.45
+2       51.30 to 76.95      0       ALU0      60.15 to 76.95
+3       76.95 to 102.60     1       ALU1      76.95 to 93.75
+4       102.60 to 128.25    2       ALU2      111.45 to 128.25
+5       128.25 to 153.90    3       ALU3      128.25 to 145.05
+6       153.90 to 179.55    4       ALU4      162.75 to 179.55
+7       179.55 to 205.20    7       AGU2      179.55 to 196.35
+======  ==================  ======  ========  ================
+
+Regions
+-------
+
+Each strip is divided into four regions from west to east, as listed below.
+
+====================  ================  ============================================================
+Region                x (um)            Contents
+====================  ================  ============================================================
+dispatch column       0 to 20           slot registers, the slot to queue crossbar (804 vertical
+                                        nets), the tag ready table and the credit registers
+entry array           20 to 78.4        entries, compares, age matrices and select, with the fast
+                                        bus spine at about 49 um
+SRAM column           78.4 to 90.6      two macros back to back in each strip
+issue channel         90.6 to 101.6     R stage, issue registers and ``iss_`` pins
+====================  ================  ============================================================
+
+The dispatch column needs room for the crossbar. Its 20 um hold 555 vertical
+tracks on M3, 416 on M5 and 312 on M7, 1,283 in all, against 804 nets before
+straps and local wiring. The entry array is the densest region, because it
+holds about 84% of the cells, so density is read for each region after global
+placement and not only on average.
+
+The load tag and training registers sit along the south edge under the
+spine, and the flush input is buffered up the spine to the kill compares. The
+APB block, the counters and the BIST controller sit along the north edge.
+
+SRAM column
+-----------
+
+The macro is 6.08 um wide and 16.80 um tall, with its 152 signal pins on M4
+along its west face. In each strip the low macro stands at x 78.40 to 84.48 in
+its own orientation, facing west, and the high macro stands at x 84.48 to
+90.56, mirrored about the y axis to face east. Rows for the hold buffers that
+every macro input needs lie on both faces. The macros of strips 0 and 1, 2
+and 3, 4 and 5, and 6 and 7 abut across the strip boundary, so four macros
+form one block of 12.16 by 33.60 um, and the 17.7 um between blocks holds
+rows.
+
+Pins by edge
+------------
+
+The pins are placed on the die edge as counted below. West and east pins
+alternate between M4 and M6 on a 0.192 um grid, so each layer's pins are
+0.384 um apart (every eighth M4 track and every sixth M6 track). North and
+south pins are on M5 at 0.384 um.
+
+======  ======  ==============  ==========  ============================================================
+Edge    Pins    Layers          Span (um)   Order
+======  ======  ==============  ==========  ============================================================
+west    846     M4, M6          162.4       ``clk`` and ``rst_n`` at the south end, then slots 0 to 5
+                                            from south to north (134 pins each), each queue's five
+                                            credit pins within its own strip
+east    1,008   M4, M6          193.5       the 126 pins of port *p* within the strip of queue *p* (24.2
+                                            um of 25.65)
+south   108     M5              41.5        ``ld_`` (27), ``flush_`` (9) and ``train_`` (72), centred
+                                            under the spine
+north   116     M5              44.5        ``apb_`` (81), ``pclk`` and ``presetn``, ``scan_`` (33)
+======  ======  ==============  ==========  ============================================================
+
+The west count is the six slots of 134 bits (804), the eight credit counts of
+5 bits (40), and the two corner pins. The east count is eight ports of 126
+bits (valid, payload 92, three tags, destination valid and index 8).
+
+Clock tree
+==========
+
+The clock enters at the southwest corner, runs on an upper-layer trunk on M7
+to a root near the centre of the core, and is distributed from there by a
+balanced tree. The insertion delay target of 380 ps and the skew target of
+60 ps together mean that every register and macro clock pin sees its clock
+between 320 and 380 ps after the ``clk`` port at SS. The stages are budgeted
+below.
+
+================================================  ==========
+Stage at SS                                       ps
+================================================  ==========
+trunk from the corner to the root (about 150 um)  65 to 75
+tree, five buffer levels                          190 to 215
+clock gate                                        50 to 65
+leaf wire and last-stage slew                     15 to 25
+clock pin arrival                                 320 to 380
+================================================  ==========
+
+Five levels follow from about 11,700 sinks in leaf groups of about 20 and a
+fanout of four to five at each level. Clock buffers are LVT or SLVT, and
+clock wires are estimated on M5 and M7. Sinks without a clock gate are
+balanced into the same window by the tree. The macro clock pins hang on the
+register tree and not on a separate macro tree, which would clock them about
+150 ps early. Port budgets are counted from the mean arrival, 350 ps.
+
+Power grid
+==========
+
+Structure
+---------
+
+The grid has M1 rails and M2 followpins, straps on M5, M6 and M7, and a mesh
+on M8 and M9 that carries power alone. Signals route on M1 to M7. The straps
+leave a band about 6 um wide around the fast bus spine free on M5 and M7, for
+the 144 vertical wires of the bus and its delayed copy. The starting widths
+and pitches are listed below. Every change to them is made with an IR map from
+before and after.
+
+======  ==========  ==========  ================  ============================================================
+Layer   Direction   Width (um)  Pitch (um)        Use
+======  ==========  ==========  ================  ============================================================
+M1, M2  horizontal  0.018       0.54              rails and followpins of each row
+M5      vertical    0.12        2.16              straps, spine band left free
+M6      horizontal  0.288       4.32              straps
+M7      vertical    0.288       4.32              straps, spine band left free
+M8      horizontal  1.0         10.0              mesh
+M9      vertical    1.0         10.0              mesh, VDD at x = 5 + 10k um and VSS at x = 10 + 10k um from
+                                                  the die origin
+======  ==========  ==========  ================  ============================================================
+
+Bumps
+-----
+
+Supply comes from one array of bumps at 50 um pitch in both directions. The
+sites lie at (12.5 + 50\ *i*, 12.5 + 50\ *j*) um from the die origin, and
+VDD and VSS alternate in a checkerboard. A site is VDD where *i* + *j* is even
+and VSS where it is odd. The die holds *i* = 0 to 1 and *j* = 0 to 3, so
+eight sites, four for each rail, as listed below.
+
+======  ==============  ==============  ==============  ==============
+Rail    j = 0           j = 1           j = 2           j = 3
+======  ==============  ==============  ==============  ==============
+VDD     (12.5, 12.5)    (62.5, 62.5)    (12.5, 112.5)   (62.5, 162.5)
+VSS     (62.5, 12.5)    (12.5, 62.5)    (62.5, 112.5)   (12.5, 162.5)
+======  ==============  ==============  ==============  ==============
+
+Each bump is modelled as source points on the M9 straps of its own rail that
+lie under a pad of 20 by 20 um centred on the site. With the M9 pitch above,
+two straps of each rail cross every pad, and points are placed every 2 um
+along them, 20 points a bump. No bump lies east of x = 72.5 um or north of
+y = 172.5 um, so the largest drop is expected in the northeast corner, over
+AGU2 and the issue channel.
+
+Limit
+-----
+
+Static drop is linear in current, so 3% at 1.25 times the power-virus power
+is 3% / 1.25 = 2.4% at the power-virus power, which is the specification's
+limit on each rail. The block is flat, so the whole limit belongs to its own
+grid from the bumps to the cells. The power-virus run issues on every port,
+toggles every tag bus, reads every macro and writes six queues' macros each
+cycle, and every macro counts 1.2 mW. The margin follows from the estimate
+below, at the typical corner used for the analysis.
+
+===========================================================  ==============
+Item                                                         Value
+===========================================================  ==============
+supply                                                       0.70 V
+limit at the power-virus power                               16.8 mV
+power-virus power (estimate, 16 macros at 19.2 mW included)  60 to 90 mW
+current on each rail                                         86 to 129 mA
+current for each bump (four a rail)                          21 to 32 mA
+largest grid resistance, bump to cell                        0.20 to 0.13
+                                                             ohm
+power density over 0.021 mm²                                 2.9 to 4.3
+                                                             W/mm²
+===========================================================  ==============
+
+A stock grid will not meet that resistance. Hot spots over the comparators
+and the clock buffers are cleared with straps, vias and spread buffers, and
+the timing is kept met.
+
+Timing budget
+=============
+
+Corners and margins
+-------------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, all with 5%
+OCV. Setup uncertainty is 25 ps and hold uncertainty 8 ps. The macros have a
+typical view alone and carry a 10% derate.
+
+Wakeup and select loop
+----------------------
+
+The loop runs from a ready flop through request, age-matrix select, grant, the
+destination tag multiplexer, the fast bus and the compare, back to a ready
+flop, in one cycle. Its logic is budgeted below from the SS Liberty at
+realistic loads, with scan flops, for each threshold flavour.
+
+================================================  ========  ========  ========
+Step                                              RVT ps    LVT ps    SLVT ps
+================================================  ========  ========  ========
+ready flop clock to output (``SDFHx1``)           98        72        57
+request and age-matrix select over 20             276       203       165
+grant to destination tag multiplexer              133       94        74
+fast bus across about 190 um, four buffer stages  281       217       182
+8-bit compare and OR over the slots               202       147       119
+ready update and setup                            63        45        37
+logic                                             1,051     777       634
+================================================  ========  ========  ========
+
+The loop crosses the die, so the whole skew window counts against it. The
+clock path beyond the common trunk is about 280 ps, and OCV takes 5% of it on
+the launch side and 5% on the capture side. The margins then add up as
+follows.
+
+==============================================  ========  ========  ========
+Item                                            RVT ps    LVT ps    SLVT ps
+==============================================  ========  ========  ========
+logic                                           1,051     777       634
+setup uncertainty                               25        25        25
+skew window                                     60        60        60
+5% late derate on the data path                 53        39        32
+clock OCV beyond the trunk                      28        28        28
+total                                           1,217     929       779
+slack against 847 ps                            −370      −82       68
+==============================================  ========  ========  ========
+
+The loop therefore closes only in SLVT, with about 70 ps to spare. If it
+misses, the floorplan and the loop's structure are reworked, not the period or
+the entry count. The first placed run reports the ready-to-ready paths from
+ALU0 and ALU4 to AGU0 and AGU2, which are the longest crossings of the spine.
+
+SLVT share
+----------
+
+SLVT cells are limited to 32% of all cells by the core leakage budget, which
+is 25,600 cells at 80,000. The loop cone and the clock buffers are SLVT, and
+the rest of the design is RVT and LVT. The cone is counted below.
+
+==============================================  ==========
+Part of the loop cone                           Cells
+==============================================  ==========
+fast compares and ready update (160 entries)    14,880
+select in the five ALU queues                   3,000
+destination tag multiplexers                    1,100
+fast bus buffers and fanout to the compares     1,300
+clock buffers                                   750
+total                                           21,030
+share of 80,000 cells                           26.3%
+==============================================  ==========
+
+The share leaves about 4,600 SLVT cells for timing repair. The SLVT share is
+measured on every placed run.
+
+Port budgets
+------------
+
+Every port is registered next to its edge except the flush input. The
+external delays are counted from the mean clock arrival, and what remains
+inside the block after the setup uncertainty is shown below.
+
+================  ==========  ==========  ============  ====================================================
+Port              Kind        Delay (ps)  Inside (ps)   Path inside
+================  ==========  ==========  ============  ====================================================
+``disp_*``        input       340         482           pin to D0 register at the west edge
+``ld_*``          input       465         357           pin to load tag register at the south edge
+``flush_*``       input       425         397           pin up the spine to every kill compare and kill flop
+``credit_*``      output      340         482           credit register at the west edge to pin
+``iss_*``         output      380         442           issue register at the east edge to pin
+``train_*``       output      425         397           training register at the south edge to pin
+``apb_*``         both        5,000       4,975         on ``pclk``
+``scan_*``        both        5,000       4,975         in ``shift``, on the 10 ns shift clock
+================  ==========  ==========  ============  ====================================================
