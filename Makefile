@@ -1,0 +1,147 @@
+# -----------------------------------------------------------------------------
+# Makefile  Synthesis and layout of phlox_iq
+# -----------------------------------------------------------------------------
+# Each stage saves a database and a DEF in its own folder under build/flow. A
+# stage runs again only when the content of its inputs changes: its inputs are
+# hashed into a stamp, and the stamp file is rewritten only when the hash
+# differs, so dates alone never start a stage.
+
+include tools/tools.mk
+
+DESIGN     = phlox_iq
+ENTRIES   ?= 20
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+B          = build/flow
+RTL_FILES  = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SCAN       = $(wildcard flow/scan.tcl)
+COMMON     = flow/setup.tcl flow/settings/floorplan.tcl constraints/func.sdc tools/tools.mk
+
+.PHONY: all synth floorplan swap pdn global stitch place cts route picture clean
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# $(call stamp,words): hash of the prerequisites and the words given.
+FORCE:
+stamp = @mkdir -p $(@D); \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_pnr,script,input,environment): one layout stage, logged.
+run_pnr = STAGE_IN=$(2) STAGE_OUT=$(@D) $(3) $(PNR_RUN) $(1) > $(@D)/log.txt 2>&1 \
+	|| { tail -40 $(@D)/log.txt; exit 1; }
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+$(B)/synth/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc tools/tools.mk FORCE
+	$(call stamp,ENTRIES=$(ENTRIES) VTS=$(SYNTH_VTS))
+
+$(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	RTL_FILES="$(RTL_FILES)" TOP=$(DESIGN) ENTRIES=$(ENTRIES) SDC_FILE=constraints/func.sdc \
+	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_OUT=$@ SYNTH_REPORTS=$(@D) THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/cell_count.txt
+
+synth: $(B)/synth/$(DESIGN).v
+
+# =============================================================================
+# Floorplan, then the scan swap hook
+# =============================================================================
+$(B)/floorplan/inputs.sha: $(B)/synth/$(DESIGN).v flow/floorplan.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha
+	$(call run_pnr,flow/floorplan.tcl,$(B)/synth/$(DESIGN).v)
+
+$(B)/swap/inputs.sha: $(B)/floorplan/$(DESIGN).odb flow/hook.tcl $(SCAN) $(COMMON) FORCE
+	$(call stamp,$(SCAN))
+
+$(B)/swap/$(DESIGN).odb: $(B)/swap/inputs.sha
+	$(call run_pnr,flow/hook.tcl,$(B)/floorplan/$(DESIGN).odb,HOOK_STEP=swap)
+
+floorplan: $(B)/floorplan/$(DESIGN).odb
+swap: $(B)/swap/$(DESIGN).odb
+
+# =============================================================================
+# Taps and power grid
+# =============================================================================
+$(B)/pdn/inputs.sha: $(B)/swap/$(DESIGN).odb flow/pdn.tcl flow/settings/pdn.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(B)/pdn/$(DESIGN).odb: $(B)/pdn/inputs.sha
+	$(call run_pnr,flow/pdn.tcl,$(B)/swap/$(DESIGN).odb)
+
+pdn: $(B)/pdn/$(DESIGN).odb
+
+# =============================================================================
+# Global placement, the scan stitch hook, then repair and legal placement
+# =============================================================================
+PLACE_INPUTS = flow/place.tcl flow/settings/place.tcl flow/vt.tcl flow/report.tcl $(COMMON)
+
+$(B)/global/inputs.sha: $(B)/pdn/$(DESIGN).odb $(PLACE_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/global/$(DESIGN).odb: $(B)/global/inputs.sha
+	$(call run_pnr,flow/place.tcl,$(B)/pdn/$(DESIGN).odb,PLACE_STEP=global)
+
+$(B)/stitch/inputs.sha: $(B)/global/$(DESIGN).odb flow/hook.tcl $(SCAN) $(COMMON) FORCE
+	$(call stamp,$(SCAN))
+
+$(B)/stitch/$(DESIGN).odb: $(B)/stitch/inputs.sha
+	$(call run_pnr,flow/hook.tcl,$(B)/global/$(DESIGN).odb,HOOK_STEP=stitch)
+
+$(B)/place/inputs.sha: $(B)/stitch/$(DESIGN).odb $(PLACE_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha
+	$(call run_pnr,flow/place.tcl,$(B)/stitch/$(DESIGN).odb,PLACE_STEP=detail)
+	@cat $(@D)/summary.txt $(@D)/density.txt
+
+global: $(B)/global/$(DESIGN).odb
+stitch: $(B)/stitch/$(DESIGN).odb
+place: $(B)/place/$(DESIGN).odb
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+LATER_INPUTS = flow/vt.tcl flow/report.tcl flow/settings/place.tcl flow/settings/cts.tcl $(COMMON)
+
+$(B)/cts/inputs.sha: $(B)/place/$(DESIGN).odb flow/cts.tcl $(LATER_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha
+	$(call run_pnr,flow/cts.tcl,$(B)/place/$(DESIGN).odb)
+	@cat $(@D)/summary.txt
+
+$(B)/route/inputs.sha: $(B)/cts/$(DESIGN).odb flow/route.tcl flow/settings/route.tcl $(LATER_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha
+	$(call run_pnr,flow/route.tcl,$(B)/cts/$(DESIGN).odb)
+	@cat $(@D)/summary.txt
+
+cts: $(B)/cts/$(DESIGN).odb
+route: $(B)/route/$(DESIGN).odb
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+$(B)/picture/inputs.sha: $(B)/place/$(DESIGN).odb flow/picture.tcl FORCE
+	$(call stamp)
+
+$(B)/picture/$(DESIGN).png: $(B)/picture/inputs.sha
+	PICTURE_DEF=$(B)/place/$(DESIGN).def PICTURE_OUT=$@ \
+	$(VIEW_RUN) flow/picture.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@test -s $@ || { tail -20 $(@D)/log.txt; echo "no picture written"; exit 1; }
+
+picture: $(B)/picture/$(DESIGN).png
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,110 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl  Outline, rows, payload SRAMs and pins
+# -----------------------------------------------------------------------------
+set stage_corners slow
+source flow/settings/floorplan.tcl
+source flow/setup.tcl
+
+# =============================================================================
+# Outline and rows
+# =============================================================================
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# =============================================================================
+# Payload SRAMs
+# =============================================================================
+# Each strip holds its queue's two macros back to back: the low half faces
+# west (R0, pins on its west edge) and the high half is mirrored to face east
+# (MY). Strips pair up across their common boundary, where the two pairs abut,
+# so the rows between pairs stay whole.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set strip_height [expr {$core_height / [llength $strips]}]
+set site_width   0.054
+set m4_pitch     0.048
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {(u_queue\d)\W+u_payload_(lo|hi)\W+u_macro$} [$inst getName] -> queue half]} {
+        error "macro [$inst getName] is not a payload SRAM"
+    }
+    dict set macros $queue $half $inst
+}
+
+set first_inst  [dict get $macros u_queue0 lo]
+set macro_width [expr {double([[$first_inst getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[$first_inst getMaster] getHeight]) / $dbu}]
+
+set sram_x [expr {$core_margin + $core_width - $issue_width - 2 * $macro_width}]
+set sram_x [expr {round($sram_x / $site_width) * $site_width}]
+
+foreach queue $strips {
+    set index    [lsearch $strips $queue]
+    set boundary [expr {$core_margin + (2 * ($index / 2) + 1) * $strip_height}]
+    # Pins sit on the M4 tracks when the macro's edge is on the track pitch.
+    set boundary [expr {round($boundary / $m4_pitch) * $m4_pitch}]
+    if {$index % 2 == 0} {
+        set y [expr {$boundary - $macro_height}]
+    } else {
+        set y $boundary
+    }
+    place_macro -macro_name [[dict get $macros $queue lo] getName] \
+        -location [list $sram_x $y] -orientation R0 -exact
+    place_macro -macro_name [[dict get $macros $queue hi] getName] \
+        -location [list [expr {$sram_x + $macro_width}] $y] -orientation MY -exact
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+# Pins go by interface: rename on the west edge, register-file read on the
+# east, load tags, flush and training on the south under the tag spine, and
+# APB and test on the north. The clock and core reset enter at the southwest
+# corner.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+set west_start  [expr {$core_margin + 6.0}]
+set south_start [expr {$core_margin + $spine_x - $south_span / 2}]
+set south_end   [expr {$core_margin + $spine_x + $south_span / 2}]
+
+set_io_pin_constraint -region left:$west_start-* \
+    -pin_names [port_names {disp_* credit_*}]
+set_io_pin_constraint -region right:* \
+    -pin_names [port_names {iss_*}]
+set_io_pin_constraint -region bottom:$south_start-$south_end \
+    -pin_names [port_names {ld_* flush_* train_*}]
+set_io_pin_constraint -region top:* \
+    -pin_names [port_names {apb_* scan_* pclk presetn}]
+
+place_pin -pin_name clk   -layer $pin_layer_ver -location [list 2.0 0] -pin_size {0.024 0.24}
+place_pin -pin_name rst_n -layer $pin_layer_ver -location [list 3.0 0] -pin_size {0.024 0.24}
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.096
+
+# =============================================================================
+# Reports
+# =============================================================================
+set report_dir $out_dir
+report_design_area > $report_dir/area.txt
+save_stage

@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# place.tcl  Threshold plan, global and detailed placement
+# -----------------------------------------------------------------------------
+# PLACE_STEP is global (threshold plan and global placement) or detail
+# (repair, legal placement and reports); scan stitching runs between the two.
+set stage_corners slow
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/setup.tcl
+source flow/vt.tcl
+source flow/report.tcl
+
+set loop_cells "u_queue*.$loop_register"
+
+if {$::env(PLACE_STEP) eq "global"} {
+
+    # =========================================================================
+    # Threshold plan
+    # =========================================================================
+    apply_vt_plan $loop_cells $slvt_budget $slvt_cap
+
+    # =========================================================================
+    # Global placement
+    # =========================================================================
+    set options [list -density $place_density -pad_left 1 -pad_right 1]
+    if {$timing_driven} { lappend options -timing_driven }
+    global_placement {*}$options
+
+    estimate_parasitics -placement
+    report_region_density $out_dir/density.txt
+    report_stage_timing $out_dir
+    save_stage
+
+} else {
+
+    # =========================================================================
+    # Repair and legal placement
+    # =========================================================================
+    estimate_parasitics -placement
+    repair_design
+
+    # Repair buffers take the plan too: SLVT only inside the loop.
+    apply_vt_plan $loop_cells $slvt_budget $slvt_cap
+
+    detailed_placement
+    improve_placement
+    check_placement -verbose
+
+    # =========================================================================
+    # Reports
+    # =========================================================================
+    estimate_parasitics -placement
+    report_region_density $out_dir/density.txt
+    report_stage_timing $out_dir
+    report_loop_paths $out_dir $loop_register $loop_sources $loop_targets
+    report_design_area > $out_dir/area.txt
+    save_stage
+}

@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# setup.tcl  Libraries, design and constraints of every stage
+# -----------------------------------------------------------------------------
+# A stage script sets stage_corners and then sources this file. The design
+# comes from STAGE_IN (a netlist or a database), results go to STAGE_OUT.
+
+set design   phlox_iq
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set stage_in $::env(STAGE_IN)
+set out_dir  $::env(STAGE_OUT)
+
+# =============================================================================
+# Technology and cells
+# =============================================================================
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_32x46.lef
+
+# =============================================================================
+# Corners
+# =============================================================================
+# Each kit library group has its own release date.
+set releases {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+set kit_corner {slow SS fast FF}
+
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+    set pvt [dict get $kit_corner $corner]
+    foreach vt {RVT LVT SLVT} {
+        dict for {group release} $releases {
+            set name asap7sc7p5t_${group}_${vt}_${pvt}_nldm_${release}.lib
+            if {![file exists $lib_dir/$name]} { append name .gz }
+            read_liberty -corner $corner $lib_dir/$name
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+if {[file extension $stage_in] eq ".v"} {
+    read_verilog $stage_in
+    link_design $design
+} else {
+    read_db $stage_in
+}
+
+read_sdc constraints/func.sdc
+
+# Scan enable stays free in the flow, so that shift paths get hold repair; the
+# sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+source $platform/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock wires are estimated on M5, where the tree is routed.
+set_wire_rc -clock -layer M5
+
+# =============================================================================
+# Cells barred from repair
+# =============================================================================
+# The weak *xp* cells, and flops without a scan twin.
+set_dont_use {
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
+}
+
+# =============================================================================
+# Results
+# =============================================================================
+file mkdir $out_dir
+
+proc save_stage {} {
+    global design out_dir
+    write_db  $out_dir/$design.odb
+    write_def $out_dir/$design.def
+}
