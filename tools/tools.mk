@@ -25,3 +25,15 @@ PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 # Pictures: OpenROAD's viewer, from a DEF
 # =============================================================================
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# =============================================================================
+# Simulation: poppy runs the project's four-state simulations
+# =============================================================================
+SIM_TOOL       = poppy
+SIM_RUN        = $(SIM_TOOL) sim
+
+# =============================================================================
+# Equivalence: eqcheck, from a job file written by the make rule
+# =============================================================================
+EQUIV_TOOL     = eqcheck
+EQUIV_RUN      = $(EQUIV_TOOL) --config
