@@ -7,6 +7,7 @@
 # differs, so dates alone never start a stage.
 
 include tools/tools.mk
+-include $(sort $(wildcard mk/*.mk))
 
 DESIGN     = phlox_iq
 ENTRIES   ?= 20
