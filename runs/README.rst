@@ -1,0 +1,20 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Run table of the phlox_iq layout
+.. ----------------------------------------------------------------------------
+
+=================
+Phlox-IQ run table
+=================
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
+uncertainty; before the clock tree the clocks are ideal. Area is the standard
+cell area in um2, without the 16 SRAMs (1,634 um2). A record of each run is in
+this folder under the run's name.
+
+======  ===========  ============  ========  =========  ========  ========  =====  ========
+run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
+======  ===========  ============  ========  =========  ========  ========  =====  ========
+r01     ad69a5e      synthesis     n/a       n/a        n/a       n/a       n/a    10,859
+r02     f90cc7e      placement     -155.0    -44.3      -11.1     n/a       n/a    11,627
+======  ===========  ============  ========  =========  ========  ========  =====  ========
