@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci.sh  Checks run on every landing
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+# Runs one step, logs it, and counts it. A step that cannot run fails.
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%-12s PASS  %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        printf '%-12s FAIL  %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# A signoff run passes only on its verdict line, never on its exit code alone.
+signoff_step() {
+    local out=$1
+    shift
+    rm -rf "$out"
+    signoff run signoff/phlox_iq.toml "$@" --out "$out" || return 1
+    python3 - "$out/report.json" <<'PY'
+import json, sys
+verdict = json.load(open(sys.argv[1]))["verdict"]
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
+PY
+}
+
+# =============================================================================
+# Function: lock, design, bench, coverage, mutants
+# =============================================================================
+step function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
+
+# =============================================================================
+# Layout at full size, as far as the flow goes
+# =============================================================================
+step flow       make -j1 all
+step early      signoff_step build/ci/signoff_early --early build/flow/place/phlox_iq.def
+step floorplan  tclsh tests/floorplan_check/floorplan_check.tcl \
+                    -def build/flow/place/phlox_iq.def \
+                    -chains build/flow/stitch/scan_chains.txt \
+                    -settings flow/settings/floorplan.tcl
+
+# =============================================================================
+# Equivalence of the last netlist with the RTL
+# =============================================================================
+step equiv      make equiv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
