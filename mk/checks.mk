@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Project checks of targets outside sign-off
+# -----------------------------------------------------------------------------
+# Each check finds its inputs under build/flow and writes under build/checks.
+# The checks target runs those whose inputs are built when make starts, so
+# run it after the layout targets rather than beside them.
+
+CHECKS_OUT    = build/checks
+CHECK_FINAL   = build/flow/final/phlox_iq.def
+CHECK_ROUTE   = build/flow/route/phlox_iq.def
+CHECK_CTS     = build/flow/cts/phlox_iq.def
+CHECK_PLACE   = build/flow/place/phlox_iq.def
+CHECK_NETLIST = build/flow/synth/phlox_iq.v
+IR_LABEL     ?=
+
+.PHONY: checks check-clocks check-slvt check-util util-report ir-maps check-xprop
+
+# =============================================================================
+# Clock arrival window at SS
+# =============================================================================
+check-clocks:
+	tclsh tests/clock_window/clock_window.tcl -work $(CHECKS_OUT)/clock_window
+
+# =============================================================================
+# SLVT share, from the latest layout or else the synthesized netlist
+# =============================================================================
+check-slvt:
+	@if [ -n "$(wildcard $(CHECK_FINAL) $(CHECK_ROUTE) $(CHECK_CTS) $(CHECK_PLACE))" ]; then \
+		tclsh tests/slvt_share/slvt_share.tcl; \
+	else \
+		tclsh tests/slvt_share/slvt_share.tcl -netlist $(CHECK_NETLIST); \
+	fi
+
+# =============================================================================
+# Utilization of the routed design, and region density of the placed one
+# =============================================================================
+# The final layout when it exists, else the routed one
+CHECK_ROUTED  = $(or $(wildcard $(CHECK_FINAL)),$(CHECK_ROUTE))
+
+check-util:
+	tclsh tests/utilization/utilization.tcl -def $(CHECK_ROUTED) -work $(CHECKS_OUT)/utilization
+
+util-report:
+	tclsh tests/utilization/utilization.tcl -def $(CHECK_PLACE) -work $(CHECKS_OUT)/utilization_placed -report 1
+
+# =============================================================================
+# IR maps of the last sign-off run (IR_LABEL=before names the set)
+# =============================================================================
+ir-maps:
+	python3 tests/ir_maps/ir_maps.py --out $(CHECKS_OUT)/ir_maps $(if $(IR_LABEL),--label $(IR_LABEL))
+
+# =============================================================================
+# Four-state run from X, on the RTL and the synthesized netlist
+# =============================================================================
+check-xprop:
+	SIM_RUN='$(SIM_RUN)' tclsh tests/xprop/xprop.tcl -work $(CHECKS_OUT)/xprop
+	@if [ -f $(CHECK_NETLIST) ]; then \
+		echo "SIM_RUN='$(SIM_RUN)' tclsh tests/xprop/xprop.tcl -netlist $(CHECK_NETLIST) -work $(CHECKS_OUT)/xprop"; \
+		SIM_RUN='$(SIM_RUN)' tclsh tests/xprop/xprop.tcl -netlist $(CHECK_NETLIST) -work $(CHECKS_OUT)/xprop; \
+	fi
+
+# =============================================================================
+# All that applies to what is built
+# =============================================================================
+CHECKS_BUILT  = check-xprop
+CHECKS_BUILT += $(if $(wildcard $(CHECK_NETLIST) $(CHECK_PLACE) $(CHECK_CTS) $(CHECK_ROUTE) $(CHECK_FINAL)),check-slvt)
+CHECKS_BUILT += $(if $(wildcard $(CHECK_CTS) $(CHECK_ROUTE) $(CHECK_FINAL)),check-clocks)
+CHECKS_BUILT += $(if $(wildcard $(CHECK_ROUTE) $(CHECK_FINAL)),check-util,$(if $(wildcard $(CHECK_PLACE)),util-report))
+CHECKS_BUILT += $(if $(wildcard build/signoff*/ir/VDD.voltage.csv build/signoff*/*/ir/VDD.voltage.csv),ir-maps)
+
+checks: $(CHECKS_BUILT)

@@ -1,0 +1,348 @@
+#!/usr/bin/env tclsh
+# -----------------------------------------------------------------------------
+# clock_window.tcl  Clock arrival window of registers and SRAMs at SS
+# -----------------------------------------------------------------------------
+# Under tclsh the script checks its inputs and runs itself in openroad, which
+# passes no arguments to a script, so the options travel in the environment.
+# With -inject sram the read clock of one SRAM is moved onto the clk port net
+# after the layout is read, and the check must then fail.
+
+# =============================================================================
+# Targets, in ps after the clk port
+# =============================================================================
+set window_early   320.0
+set window_late    380.0
+set skew_limit     60.0
+
+# A clk port net with more loads than this has no tree.
+set root_fanout    64
+
+# Registers at each edge, found from these ports
+set port_groups {
+  {dispatch  input  disp_*}
+  {credit    output credit_*}
+  {issue     output iss_*}
+  {south     input  ld_*}
+  {south     output train_*}
+}
+
+# =============================================================================
+# Launch from tclsh
+# =============================================================================
+if { [info commands ord::get_db_block] eq "" } {
+  proc fail { message } {
+    puts "clock window: FAIL, $message"
+    exit 1
+  }
+
+  set here [file dirname [file normalize [info script]]]
+  set root [file dirname [file dirname $here]]
+  set options(-def) ""
+  foreach stage {final route cts} {
+    set candidate [file join $root build flow $stage phlox_iq.def]
+    if { [file isfile $candidate] } {
+      set options(-def) $candidate
+      break
+    }
+  }
+  set options(-spef)   ""
+  set options(-sdc)    [file join $root constraints func.sdc]
+  set options(-work)   [file join $root build checks clock_window]
+  set options(-inject) ""
+  foreach { option value } $argv {
+    if { ![info exists options($option)] || $value eq "" } {
+      fail "unknown option $option"
+    }
+    set options($option) $value
+  }
+  if { $options(-def) eq "" } {
+    fail "no clock tree layout under build/flow (final, route or cts)"
+  }
+  if { $options(-spef) eq "" } {
+    set candidate [file rootname $options(-def)].spef
+    if { [file isfile $candidate] } {
+      set options(-spef) $candidate
+    }
+  }
+  foreach option {-def -sdc -spef} {
+    if { $options($option) ne "" && ![file isfile $options($option)] } {
+      fail "$options($option) is missing"
+    }
+  }
+  if { ![info exists ::env(FLOW_HOME)] } {
+    fail "FLOW_HOME is not set"
+  }
+  if { [auto_execok openroad] eq "" } {
+    fail "openroad is not on the path"
+  }
+
+  file mkdir $options(-work)
+  foreach option {-def -spef -sdc -work} {
+    set value $options($option)
+    set ::env(CLOCK_WINDOW_[string toupper [string range $option 1 end]]) \
+      [expr { $value eq "" ? "" : [file normalize $value] }]
+  }
+  set ::env(CLOCK_WINDOW_INJECT) $options(-inject)
+  set log [file join $options(-work) openroad.log]
+  set status [catch { exec openroad -no_init -no_splash -exit -threads 2 [info script] >& $log } message]
+  set stream [open $log]
+  set output [read $stream]
+  close $stream
+  foreach line [split $output \n] {
+    if { [string match "clock window:*" $line] || [string match "  *" $line] } {
+      puts $line
+    }
+  }
+  if { $status != 0 || ![regexp -line {^clock window: PASS$} $output] } {
+    fail "see $log"
+  }
+  exit 0
+}
+
+# =============================================================================
+# Results
+# =============================================================================
+set faults {}
+
+proc fault { text } {
+  global faults
+  lappend faults $text
+  puts "clock window: fault, $text"
+}
+
+# Count, earliest, latest and mean of a dict of pin arrivals
+proc summary { arrivals } {
+  set times [dict values $arrivals]
+  if { [llength $times] == 0 } {
+    return [list 0 0 0 0]
+  }
+  set sum [tcl::mathop::+ {*}$times]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [expr { $sum / [llength $times] }]]
+}
+
+proc summary_line { label arrivals } {
+  lassign [summary $arrivals] count earliest latest mean
+  return [format "  %-22s %6d %8.1f %8.1f %8.1f %8.1f" $label $count $earliest $latest \
+            [expr { $latest - $earliest }] $mean]
+}
+
+# =============================================================================
+# Design at SS
+# =============================================================================
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_32x46.lef
+
+set releases {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+foreach vt {RVT LVT SLVT} {
+  dict for { group release } $releases {
+    set name asap7sc7p5t_${group}_${vt}_SS_nldm_${release}.lib
+    if { ![file exists $lib_dir/$name] } {
+      append name .gz
+    }
+    read_liberty $lib_dir/$name
+  }
+}
+read_liberty $lib_dir/fakeregfile_32x46.lib
+
+set layout $::env(CLOCK_WINDOW_DEF)
+if { [file extension $layout] eq ".odb" } {
+  read_db $layout
+} else {
+  read_def $layout
+}
+set block [ord::get_db_block]
+
+# Generated bad input
+set clock_port [$block findBTerm clk]
+if { $clock_port eq "NULL" || [$clock_port getNet] eq "NULL" } {
+  fault "the layout has no clk port net"
+  puts "clock window: FAIL"
+  exit 1
+}
+set root_net [$clock_port getNet]
+if { $::env(CLOCK_WINDOW_INJECT) eq "sram" } {
+  set moved ""
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set pin [$inst findITerm rclk]
+      $pin disconnect
+      $pin connect $root_net
+      set moved [$inst getName]
+      break
+    }
+  }
+  puts "clock window: rclk of $moved moved onto the clk port net"
+} elseif { $::env(CLOCK_WINDOW_INJECT) ne "" } {
+  error "unknown injection $::env(CLOCK_WINDOW_INJECT)"
+}
+
+# Port delays play no part in clock arrival, so the constraints are read as
+# before the tree and the clocks propagated afterwards. This saves a full
+# timing update inside the mean arrival helper.
+set ::clock_tree_built 0
+read_sdc $::env(CLOCK_WINDOW_SDC)
+set_propagated_clock [all_clocks]
+
+if { $::env(CLOCK_WINDOW_SPEF) ne "" } {
+  read_spef $::env(CLOCK_WINDOW_SPEF)
+  set parasitics "extracted, [file tail $::env(CLOCK_WINDOW_SPEF)]"
+} else {
+  # Clock wires are estimated on M5, where the tree is routed.
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock wires on M5"
+}
+
+# =============================================================================
+# Tree
+# =============================================================================
+set root_loads [llength [$root_net getITerms]]
+if { $root_loads > $root_fanout } {
+  fault "the clk port net drives $root_loads pins directly, so the layout has no clock tree"
+}
+
+# =============================================================================
+# Arrivals
+# =============================================================================
+# Each pin's arrival is taken midway between its early and late rise arrivals,
+# which takes out the 5% derates of the constraints.
+proc arrival_of { pin } {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $early] || ![string is double -strict $late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+set registers {}
+set unclocked {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set time [arrival_of $pin]
+  if { $time eq "" } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  dict set registers [$inst getName] $time
+}
+
+set srams {}
+set sram_count 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  incr sram_count
+  foreach name {rclk wclk} {
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    set time [expr { [llength $pin] ? [arrival_of $pin] : "" }]
+    if { $time eq "" } {
+      lappend unclocked "[$inst getName]/$name"
+      continue
+    }
+    dict set srams "[$inst getName]/$name" $time
+  }
+}
+
+if { [dict size $registers] == 0 } {
+  fault "no register is clocked by clk"
+}
+if { $sram_count != 16 || [dict size $srams] != 32 } {
+  fault "[dict size $srams] SRAM clock pins on $sram_count macros, not 32 on 16"
+}
+if { [llength $unclocked] > 0 } {
+  fault "[llength $unclocked] clock pins see no clk edge: [lrange $unclocked 0 2]"
+}
+
+# =============================================================================
+# Port registers
+# =============================================================================
+set groups {}
+foreach entry $port_groups {
+  lassign $entry name direction pattern
+  set ports [get_ports -quiet $pattern]
+  if { [llength $ports] == 0 } {
+    fault "no port matches $pattern"
+    continue
+  }
+  if { $direction eq "input" } {
+    set pins [get_fanout -from $ports -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $ports -startpoints_only -flat]
+  }
+  set found 0
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst ne "NULL" && [dict exists $registers [$inst getName]] } {
+      dict set groups $name [$inst getName] [dict get $registers [$inst getName]]
+      incr found
+    }
+  }
+  if { $found == 0 } {
+    fault "no register found behind $pattern"
+  }
+}
+
+# =============================================================================
+# Window
+# =============================================================================
+set all [dict merge $registers $srams]
+set outside {}
+dict for { pin time } $all {
+  if { $time < $window_early || $time > $window_late } {
+    lappend outside [list $time $pin]
+  }
+}
+set outside [lsort -real -index 0 $outside]
+lassign [summary $all] count earliest latest mean
+set skew [expr { $latest - $earliest }]
+
+set report [open [file join $::env(CLOCK_WINDOW_WORK) report.txt] w]
+set lines {}
+lappend lines "clock window: [file tail $::env(CLOCK_WINDOW_DEF)] at SS, parasitics $parasitics"
+lappend lines [format "  %-22s %6s %8s %8s %8s %8s" "clock pins (ps)" count earliest latest spread mean]
+lappend lines [summary_line "registers" $registers]
+lappend lines [summary_line "SRAM clock pins" $srams]
+foreach name {dispatch credit issue south} {
+  if { [dict exists $groups $name] } {
+    lappend lines [summary_line "$name registers" [dict get $groups $name]]
+  }
+}
+lappend lines [summary_line "all" $all]
+lappend lines [format "  insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), window %.0f to %.0f ps" \
+                 $latest $window_late $skew $skew_limit $window_early $window_late]
+lappend lines "  [llength $outside] of $count clock pins outside the window"
+set shown $outside
+if { [llength $outside] > 10 } {
+  set shown [concat [lrange $outside 0 4] [lrange $outside end-4 end]]
+}
+foreach entry $shown {
+  lappend lines [format "    %8.1f  %s" {*}$entry]
+}
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+foreach pin [dict keys $srams] {
+  puts $report [format "  sram %8.1f  %s" [dict get $srams $pin] $pin]
+}
+close $report
+
+if { $count == 0 || [llength $outside] > 0 || $latest > $window_late || $skew > $skew_limit } {
+  fault "clock arrivals leave the window"
+}
+puts "clock window: [expr { [llength $faults] == 0 ? {PASS} : {FAIL} }]"
+if { [llength $faults] > 0 } {
+  exit 1
+}
