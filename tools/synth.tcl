@@ -51,6 +51,11 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) -parameter ENTRIES=$::env(ENTRIES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Aim at 85% of the period with the sign-off derate: at the full period the
+# netlist met its own estimate with nothing to spare and placement then missed
+# by about 100 ps; this aim took the same RTL to -68 ps at placement.
+set_layout_estimate -figures {aim 0.85 derate 0.05}
+
 # =============================================================================
 # Build
 # =============================================================================
