@@ -24,11 +24,19 @@ cell area um2       10,859
 SLVT share          10.9%
 ==================  ========
 
-The specification plans about 80,000 cells at 20 entries a queue and about
-53,000 at 12, which gives about 3,400 cells for each step of ``ENTRIES``. At
-20 the count is 1,445 under 80,000. At 21 it would be about 81,900, which is
-further away, so ``ENTRIES`` stays at 20. The count at 21 is an estimate from
-that slope, not a synthesis run.
+The specification plans about 80,000 cells at 20 entries a queue. After the
+counter change and with the synthesis aim of 85% of the period (commit
+c449c36), both sizes were synthesized on the same RTL:
+
+=========  ========  ======  ========  ==========
+ENTRIES    cells     flops   area um2  SLVT share
+=========  ========  ======  ========  ==========
+20         79,023    12,003  10,978    16.0%
+21         82,195    12,530  11,391    13.9%
+=========  ========  ======  ========  ==========
+
+At 20 the count is 977 under 80,000 and at 21 it is 2,195 over, so
+``ENTRIES`` stays at 20.
 
 Synthesis's own estimate of the layout met 847 ps with no margin. Scan flops
 are swapped in after the floorplan and are not in this count.
