@@ -6,6 +6,9 @@
 # hashed into a stamp, and the stamp file is rewritten only when the hash
 # differs, so dates alone never start a stage.
 
+# The included fragments bring targets of their own, so the goal is named.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include $(sort $(wildcard mk/*.mk))
 
@@ -19,7 +22,7 @@ RTL_FILES  = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rt
 SCAN       = $(wildcard flow/scan.tcl)
 COMMON     = flow/setup.tcl flow/settings/floorplan.tcl constraints/func.sdc tools/tools.mk
 
-.PHONY: all synth floorplan swap pdn global stitch place cts route picture clean
+.PHONY: all synth floorplan swap pdn global stitch place cts route final handoff picture clean
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -33,9 +36,11 @@ stamp = @mkdir -p $(@D); \
 	{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(call run_pnr,script,input,environment): one layout stage, logged.
-run_pnr = STAGE_IN=$(2) STAGE_OUT=$(@D) $(3) $(PNR_RUN) $(1) > $(@D)/log.txt 2>&1 \
-	|| { tail -40 $(@D)/log.txt; exit 1; }
+# $(call run_pnr,script,input,environment): one layout stage, logged and timed.
+run_pnr = start=$$(date +%s); \
+	STAGE_IN=$(2) STAGE_OUT=$(@D) $(3) $(PNR_RUN) $(1) > $(@D)/log.txt 2>&1 \
+	|| { tail -40 $(@D)/log.txt; exit 1; }; \
+	echo "$(@D): $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
 
 # =============================================================================
 # Synthesis
@@ -45,9 +50,11 @@ $(B)/synth/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc tools/t
 
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	start=$$(date +%s); \
 	RTL_FILES="$(RTL_FILES)" TOP=$(DESIGN) ENTRIES=$(ENTRIES) SDC_FILE=constraints/func.sdc \
 	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_OUT=$@ SYNTH_REPORTS=$(@D) THREADS=$(THREADS) \
-	$(SYNTH_RUN) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	$(SYNTH_RUN) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }; \
+	echo "$(@D): $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
 	@cat $(@D)/cell_count.txt
 
 synth: $(B)/synth/$(DESIGN).v
@@ -110,26 +117,100 @@ stitch: $(B)/stitch/$(DESIGN).odb
 place: $(B)/place/$(DESIGN).odb
 
 # =============================================================================
-# Clock tree and routing
+# Clock tree, routing and the ECO round
 # =============================================================================
 LATER_INPUTS = flow/vt.tcl flow/report.tcl flow/settings/place.tcl flow/settings/cts.tcl $(COMMON)
+ROUTE_INPUTS = flow/settings/route.tcl $(LATER_INPUTS)
 
 $(B)/cts/inputs.sha: $(B)/place/$(DESIGN).odb flow/cts.tcl $(LATER_INPUTS) FORCE
 	$(call stamp)
 
 $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha
 	$(call run_pnr,flow/cts.tcl,$(B)/place/$(DESIGN).odb)
-	@cat $(@D)/summary.txt
+	@cat $(@D)/summary.txt $(@D)/sinks.txt
 
-$(B)/route/inputs.sha: $(B)/cts/$(DESIGN).odb flow/route.tcl flow/settings/route.tcl $(LATER_INPUTS) FORCE
+$(B)/route/inputs.sha: $(B)/cts/$(DESIGN).odb flow/route.tcl $(ROUTE_INPUTS) FORCE
 	$(call stamp)
 
 $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha
 	$(call run_pnr,flow/route.tcl,$(B)/cts/$(DESIGN).odb)
+	@cat $(@D)/summary.txt $(@D)/layers.txt
+
+# ECO_EDITS names a script of netlist edits for the round, if any.
+$(B)/eco/inputs.sha: $(B)/route/$(DESIGN).odb flow/eco.tcl $(ROUTE_INPUTS) $(ECO_EDITS) FORCE
+	$(call stamp,$(ECO_EDITS))
+
+$(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha
+	$(call run_pnr,flow/eco.tcl,$(B)/route/$(DESIGN).odb,$(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))
 	@cat $(@D)/summary.txt
 
 cts: $(B)/cts/$(DESIGN).odb
-route: $(B)/route/$(DESIGN).odb
+route: $(B)/eco/$(DESIGN).odb
+
+# =============================================================================
+# Final database, GDS and picture
+# =============================================================================
+PLATFORM   = $(FLOW_HOME)/platforms/asap7
+GDS_RUN    = klayout -zz -r flow/gds.py
+GDS_LEFS   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeregfile_32x46.lef
+GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The payload SRAM has no layout in the kit and stays a black box.
+GDS_EMPTY  = fakeregfile_.*
+
+$(B)/final/inputs.sha: $(B)/eco/$(DESIGN).odb flow/gds.py FORCE
+	$(call stamp,$(GDS_EMPTY))
+
+$(B)/final/$(DESIGN).gds: $(B)/final/inputs.sha
+	cp $(B)/eco/$(DESIGN).odb $(B)/eco/$(DESIGN).def $(@D)/
+	start=$$(date +%s); \
+	$(GDS_RUN) -rd design_def=$(@D)/$(DESIGN).def -rd out=$@ \
+	-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	-rd empty='$(GDS_EMPTY)' > $(@D)/gds_log.txt 2>&1 || { tail -20 $(@D)/gds_log.txt; exit 1; }; \
+	echo "$(@D) gds: $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
+
+$(B)/final/$(DESIGN).png: $(B)/final/$(DESIGN).gds flow/picture.tcl
+	PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.25 \
+	$(VIEW_RUN) flow/picture.tcl > $(@D)/picture_log.txt 2>&1 || { tail -20 $(@D)/picture_log.txt; exit 1; }
+	@test -s $@ || { tail -20 $(@D)/picture_log.txt; echo "no picture written"; exit 1; }
+
+final: $(B)/final/$(DESIGN).gds $(B)/final/$(DESIGN).png
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# Each corner's timing model comes from a session of its own. The views'
+# constraints leave out the driving cells.
+H = build/handoff
+
+$(H)/$(DESIGN).views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(H)/$(DESIGN).slow.lib: $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=slow \
+	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_slow.txt 2>&1 \
+	|| { tail -40 $(@D)/log_slow.txt; exit 1; }
+
+$(H)/$(DESIGN).fast.lib: $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=fast \
+	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_fast.txt 2>&1 \
+	|| { tail -40 $(@D)/log_fast.txt; exit 1; }
+
+$(H)/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(H)/$(DESIGN).gds $(H)/$(DESIGN).slow.lib $(H)/$(DESIGN).fast.lib $(H)/func.sdc $(H)/shift.sdc
+	@ls -l $(H)
 
 # =============================================================================
 # Layout picture
@@ -145,4 +226,4 @@ $(B)/picture/$(DESIGN).png: $(B)/picture/inputs.sha
 picture: $(B)/picture/$(DESIGN).png
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(H)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl  Clock tree, SRAM clock pins and timing repair
+# cts.tcl  Clock trunk, tree, SRAM clock pins and timing repair
 # -----------------------------------------------------------------------------
 set stage_corners {slow fast}
 source flow/settings/floorplan.tcl
@@ -10,77 +10,135 @@ source flow/vt.tcl
 source flow/report.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
 # SRAM clock pins off the tree
 # =============================================================================
-# The tree builder puts macros on a separate tree that clocks them about
-# 150 ps before the registers. Their clock pins leave the net while the tree
-# is built and join the leaf net of the nearest register on the same root
-# afterwards.
-set sram_pins {}
+# The tree builder would give the macros a tree of their own that clocks them
+# about 150 ps before the registers. Their clock pins leave the net while the
+# tree is built and hang on the register tree afterwards.
+set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name {rclk wclk} {
         set iterm [$inst findITerm $name]
-        lappend sram_pins $iterm [[$iterm getNet] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
+            error "[$inst getName]/$name is not on clk"
+        }
         $iterm disconnect
     }
+    lappend srams $inst
 }
+
+# =============================================================================
+# Trunk
+# =============================================================================
+# Each buffer goes in right behind the port, so the chain is built from the
+# root back to the corner. The trunk is routed on the upper layers.
+set core [$block getCoreArea]
+set root_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / double($dbu)}]
+set port_y [expr {[$core yMin] / double($dbu) + 1.0}]
+
+set trunk {}
+for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
+    set share [expr {double($stage) / $trunk_stages}]
+    set x [expr {$port_x + $share * ($root_x - $port_x)}]
+    set y [expr {$port_y + $share * ($root_y - $port_y)}]
+    set name [expr {$stage == $trunk_stages ? "clk_root" : "clk_trunk_$stage"}]
+    lappend trunk [insert_buffer -net clk -buffer_cell $trunk_buffer -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net]
+}
+set_dont_touch $trunk
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # =============================================================================
 # Tree
 # =============================================================================
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter -balance_levels
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -max_skew $max_skew
 
-# The net that a register's clock pin reaches through tree buffers alone, or
-# an empty string behind a clock gate.
-proc clock_root {net} {
-    while {1} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-            return [expr {$driver eq "" ? [$net getName] : ""}]
-        }
-        set input {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-        }
-        set net $input
+# =============================================================================
+# SRAM clock pins onto the register tree
+# =============================================================================
+# A leaf buffer qualifies if buffers alone lead from it up to the trunk, so no
+# clock gate stands between the root and the SRAM.
+set trunk_names [lmap inst $trunk { get_full_name $inst }]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
+    return NULL
 }
 
-# Leaf nets of the tree by location, for the SRAMs to join.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc on_trunk {inst trunk_names} {
+    while {[lsearch -exact $trunk_names [$inst getName]] < 0} {
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set driver [driver_of [input_net $inst]]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+    }
+    return 1
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set net [$clock_pin getNet]
-    set root [clock_root $net]
-    if {$root eq ""} continue
-    lappend leaves [list $root {*}[$inst getLocation] $net]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set clocks_registers 0
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_registers 1
+            break
+        }
+    }
+    if {$clocks_registers && [on_trunk $inst $trunk_names]} { lappend leaves $inst }
 }
+if {![llength $leaves]} { error "no leaf buffer of the register tree found" }
 
-foreach {iterm root} $sram_pins {
-    lassign [[$iterm getInst] getLocation] x y
+# The new buffer stands beside the macro's clock pins, and its input joins the
+# net that feeds the nearest leaf buffer.
+foreach sram $srams {
+    set pin_box [[$sram findITerm rclk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set macro_box [$sram getBBox]
+    if {[$sram getOrient] eq "MY"} {
+        set x [expr {[$macro_box xMax] / double($dbu) + 1.0}]
+    } else {
+        set x [expr {[$macro_box xMin] / double($dbu) - 2.5}]
+    }
+
     set best {}
     set best_distance inf
     foreach leaf $leaves {
-        lassign $leaf leaf_root leaf_x leaf_y net
-        if {$leaf_root ne $root} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x / double($dbu) - $pin_x) + abs($leaf_y / double($dbu) - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "no register leaf of $root near [[$iterm getInst] getName]" }
-    $iterm connect $best
+    set parent [input_net $best]
+    foreach name {rclk wclk} { [$sram findITerm $name] connect $parent }
+    set pins [list [get_pins [$sram getName]/rclk] [get_pins [$sram getName]/wclk]]
+    insert_buffer -load_pins $pins -buffer_cell $sram_buffer -location [list $x $pin_y] \
+        -buffer_name sram_clock -net_name sram_clock_net
 }
+global_connect
 
 # =============================================================================
 # Constraints on the built tree
@@ -92,11 +150,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
+estimate_parasitics -placement
+report_clock_latency -clock clk -scenes slow -digits 1 > $out_dir/latency.txt
+report_clock_latency -clock clk -scenes fast -digits 1 >> $out_dir/latency.txt
+report_clock_latency -clock pclk -scenes slow -digits 1 >> $out_dir/latency.txt
+
 # =============================================================================
 # Repair
 # =============================================================================
 # Repair keeps the threshold plan: it sizes and buffers, and swaps no flavour.
-estimate_parasitics -placement
+# Hold is repaired at both corners, the SRAM inputs' 50 ps included.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin $hold_margin
@@ -109,9 +172,10 @@ check_placement -verbose
 # Reports
 # =============================================================================
 estimate_parasitics -placement
-report_clock_skew > $out_dir/skew.txt
-report_clock_latency -clock clk > $out_dir/latency.txt
+report_clock_skew -digits 1 > $out_dir/skew.txt
+report_sink_latency $out_dir/sinks.txt clk slow $latency_window
 report_region_density $out_dir/density.txt
 report_stage_timing $out_dir
 report_loop_paths $out_dir $loop_register $loop_sources $loop_targets
+report_design_area > $out_dir/area.txt
 save_stage

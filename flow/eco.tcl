@@ -16,14 +16,16 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 if {[info exists ::env(SPEF_DIR)]} {
     foreach corner $stage_corners {
         read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
     }
 } else {
-    estimate_parasitics -global_routing
+    read_extracted_parasitics $out_dir
 }
+report_stage_timing $out_dir/before
 
 # =============================================================================
 # Edits and repair
@@ -67,7 +69,19 @@ global_route -end_incremental
 detailed_route -droute_end_iter $route_iterations -output_drc $out_dir/drc.rpt
 filler_placement $fill_cells
 global_connect
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $out_dir/antenna.txt]
+puts "antenna violations: $antenna_nets"
 
-estimate_parasitics -global_routing
-report_stage_timing $out_dir
+# The database is saved before extraction, which drops the router's patches.
 save_stage
+
+# =============================================================================
+# Reports on extracted wires
+# =============================================================================
+read_extracted_parasitics $out_dir
+report_stage_timing $out_dir
+report_loop_paths $out_dir $loop_register $loop_sources $loop_targets
+report_sink_latency $out_dir/sinks.txt clk slow $latency_window
+report_sink_latency $out_dir/sinks_fast.txt clk fast $latency_window
+report_design_area > $out_dir/area.txt

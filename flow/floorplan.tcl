@@ -97,8 +97,22 @@ set_io_pin_constraint -region bottom:$south_start-$south_end \
 set_io_pin_constraint -region top:* \
     -pin_names [port_names {apb_* scan_* pclk presetn}]
 
-place_pin -pin_name clk   -layer $pin_layer_ver -location [list 2.0 0] -pin_size {0.024 0.24}
-place_pin -pin_name rst_n -layer $pin_layer_ver -location [list 3.0 0] -pin_size {0.024 0.24}
+# Both sit on vertical tracks, or the router reads them as off the grid.
+proc on_track {layer x} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set grid  [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set best  {}
+    foreach track [$grid getGridX] {
+        if {$best eq "" || abs($track - $x * $dbu) < abs($best - $x * $dbu)} { set best $track }
+    }
+    return [expr {double($best) / $dbu}]
+}
+
+place_pin -pin_name clk   -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 2.0] 0] \
+    -pin_size {0.024 0.24}
+place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 3.0] 0] \
+    -pin_size {0.024 0.24}
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.096
 

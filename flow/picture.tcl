@@ -22,5 +22,6 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Instances/*" visible true
 }
-append view "\nsave_image -resolution 0.1 [file normalize $::env(PICTURE_OUT)]"
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+append view "\nsave_image -resolution $resolution [file normalize $::env(PICTURE_OUT)]"
 gui::show $view false

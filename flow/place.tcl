@@ -43,6 +43,14 @@ if {$::env(PLACE_STEP) eq "global"} {
     apply_vt_plan $loop_cells $slvt_budget $slvt_cap
 
     detailed_placement
+    estimate_parasitics -placement
+
+    # The margin stands for the tree and the routes still to come. Repair sizes
+    # and buffers but swaps no flavour, so the threshold plan holds.
+    repair_timing -setup -setup_margin $place_setup_margin -skip_vt_swap -skip_crit_vt_swap
+    check_slvt_share $slvt_cap
+
+    detailed_placement
     improve_placement
     check_placement -verbose
 

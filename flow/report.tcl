@@ -7,6 +7,7 @@
 # =============================================================================
 proc report_stage_timing {dir} {
     global path_count
+    file mkdir $dir
     report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} \
         -digits 1 > $dir/setup.txt
     report_checks -path_delay min -group_path_count $path_count -digits 1 > $dir/hold.txt
@@ -50,6 +51,7 @@ proc cell_area {} {
 # Ready to ready paths from the middle of the fast bus to the strips at the
 # south and north ends.
 proc report_loop_paths {dir register sources targets} {
+    file mkdir $dir
     set report $dir/loop.txt
     file delete $report
     foreach source $sources {
@@ -145,6 +147,135 @@ proc report_region_density {file} {
             } else {
                 append line [format " %10s" -]
             }
+        }
+        puts $out $line
+    }
+    close $out
+}
+
+# =============================================================================
+# Clock arrival at the sinks
+# =============================================================================
+# Rising-edge arrival at a clock pin, midway between early and late, as the
+# port budgets count it; empty where the clock does not reach.
+proc sink_arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Arrival at every register and SRAM clock pin of the clock at one corner,
+# against the insertion window; SRAM pins are listed one by one. Clock gates
+# are no sinks.
+proc report_sink_latency {file clock corner window} {
+    lassign $window low high
+    set registers {}
+    set srams {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set cell [get_cells -of_objects $pin]
+        set gates_clock 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} { set gates_clock 1 }
+        }
+        if {$gates_clock} continue
+        set time [sink_arrival $pin $corner $clock]
+        if {$time ne ""} { lappend registers $time }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {![sta::is_clock $pin]} continue
+            set time [sink_arrival $pin $corner $clock]
+            if {$time ne ""} { lappend srams [list [get_full_name $pin] $time] }
+        }
+    }
+    set all [concat $registers [lmap entry $srams { lindex $entry 1 }]]
+    if {![llength $all]} { error "no clock pin of $clock has an arrival at $corner" }
+    set outside 0
+    foreach time $all { if {$time < $low || $time > $high} { incr outside } }
+
+    set out [open $file w]
+    puts $out [format "%-28s %10s" "clock $clock at $corner" ps]
+    puts $out [format "%-28s %10d" "register clock pins" [llength $registers]]
+    puts $out [format "%-28s %10d" "SRAM clock pins" [llength $srams]]
+    puts $out [format "%-28s %10.1f" "earliest" [tcl::mathfunc::min {*}$all]]
+    puts $out [format "%-28s %10.1f" "latest" [tcl::mathfunc::max {*}$all]]
+    puts $out [format "%-28s %10.1f" "mean" [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+    puts $out [format "%-28s %10.1f" "spread" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    puts $out [format "%-28s %10d" "outside $low to $high" $outside]
+    puts $out ""
+    foreach entry [lsort -index 0 $srams] {
+        puts $out [format "%-50s %8.1f" {*}$entry]
+    }
+    close $out
+}
+
+# =============================================================================
+# Routing demand by layer and floorplan column
+# =============================================================================
+# Global routing guides along each layer's own direction, over the tracks
+# that the column offers on that layer. A guide that ends in a via counts one
+# gcell, so short nets read a little high.
+proc report_layer_usage {file} {
+    global dispatch_width
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set x0    [$core xMin]
+
+    set sram_x0 [$core xMax]
+    set sram_x1 [$core xMin]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set sram_x0 [expr {min($sram_x0, [[$inst getBBox] xMin])}]
+        set sram_x1 [expr {max($sram_x1, [[$inst getBBox] xMax])}]
+    }
+    set columns [list dispatch $x0 [expr {$x0 + int($dispatch_width * $dbu)}] \
+        entry [expr {$x0 + int($dispatch_width * $dbu)}] $sram_x0 \
+        sram $sram_x0 $sram_x1 issue $sram_x1 [$core xMax]]
+    set height [$core dy]
+
+    set layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} { lappend layers $layer }
+    }
+
+    set used {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set name [[$guide getLayer] getName]
+            set vertical [expr {[[$guide getLayer] getDirection] eq "VERTICAL"}]
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            foreach {column left right} $columns {
+                if {$middle < $left || $middle >= $right} continue
+                set length [expr {$vertical ? [$box dy] : [$box dx]}]
+                dict incr used "$name $column" $length
+            }
+        }
+    }
+
+    set out [open $file w]
+    puts $out [format "%-6s %10s %10s %10s %10s" layer dispatch entry sram issue]
+    foreach layer $layers {
+        set name  [$layer getName]
+        set pitch [$layer getPitch]
+        set line [format "%-6s" $name]
+        foreach {column left right} $columns {
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set supply [expr {double($right - $left) / $pitch * $height}]
+            } else {
+                set supply [expr {double($height) / $pitch * ($right - $left)}]
+            }
+            set demand [expr {[dict exists $used "$name $column"] ? [dict get $used "$name $column"] : 0}]
+            append line [format " %9.1f%%" [expr {100.0 * $demand / $supply}]]
         }
         puts $out $line
     }

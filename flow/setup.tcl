@@ -67,6 +67,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer M5
 
+# Routed wires reach the timer through a SPEF, read for every corner of the
+# stage; the kit has one set of extraction rules.
+proc read_extracted_parasitics {dir} {
+    global design platform stage_corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $dir/$design.spef
+    foreach corner $stage_corners {
+        read_spef -corner $corner $dir/$design.spef
+    }
+}
+
 # =============================================================================
 # Cells barred from repair
 # =============================================================================

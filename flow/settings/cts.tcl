@@ -3,17 +3,37 @@
 # -----------------------------------------------------------------------------
 
 # =============================================================================
+# Trunk from the clock port to the root
+# =============================================================================
+# The trunk's buffers stand on the diagonal from the port at the southwest
+# corner to the core's centre, the last of them the root. Their count sets the
+# insertion delay, which the 320 to 380 ps window bounds.
+set trunk_buffer     BUFx24_ASAP7_75t_L
+set trunk_stages     4
+set trunk_layers     M5-M7
+
+# =============================================================================
 # Tree
 # =============================================================================
-# LVT buffers keep the insertion inside 320 to 380 ps without spending the
-# SLVT budget of the loop.
+# LVT buffers keep the insertion inside the window without spending the SLVT
+# budget of the loop.
 set cts_root_buffer  BUFx24_ASAP7_75t_L
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size     20
 set cluster_diameter 50
+set max_skew         40
+
+# Each SRAM gets a buffer of its own beside its clock pins, a sibling of the
+# nearest leaf buffer, since its two clock pins load as much as 50 flops.
+set sram_buffer      BUFx12_ASAP7_75t_L
+
+# =============================================================================
+# Insertion window at SS, in ps
+# =============================================================================
+set latency_window   {320 380}
 
 # =============================================================================
 # Repair, in ps
 # =============================================================================
-set setup_margin     0
+set setup_margin     10
 set hold_margin      10
