@@ -50,13 +50,12 @@ add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] \
     -spacing [dict get $m7_strap spacing] -pitch [dict get $m7_strap pitch] \
     -offset [spine_offset $m7_strap]
 
-# Offsets count from the core edge, bumps from the die origin.
-set mesh_offset [expr {$bump_vdd - $core_margin - $mesh_width / 2}]
-set mesh_spacing [expr {$bump_vss - $bump_vdd - $mesh_width}]
+# VDD and VSS straps alternate at half the pitch.
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $bump_pitch -offset $mesh_offset
+    -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $bump_pitch -offset $mesh_offset
+    -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

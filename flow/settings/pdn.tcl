@@ -21,13 +21,17 @@ set m7_strap      {width 0.544 spacing 0.544 pitch 10.8}
 # =============================================================================
 # Mesh under the bumps
 # =============================================================================
-# Bumps sit at a 50 um pitch from the die origin, VDD at (12.5, 12.5) and VSS
-# at (37.5, 37.5) plus multiples of 50 um, so each mesh strap runs under one
-# column or row of one rail's bumps.
+# The bumps form one 50 um array from the die origin, sites at (12.5, 12.5)
+# plus multiples of 50 um, VDD where the two indices add up to an even number
+# and VSS where odd, so each column and row of sites holds both rails. A
+# VDD and VSS pair of straps every 10 um puts two straps of each rail under
+# every 20 um pad, whichever rail the pad carries.
 set bump_pitch    50.0
-set bump_vdd      12.5
-set bump_vss      37.5
+set bump_first    12.5
+set pad_size      20.0
 set mesh_width    1.6
+set mesh_pitch    10.0
+set mesh_offset   2.5
 
 # =============================================================================
 # Via arrays
