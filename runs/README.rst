@@ -17,4 +17,7 @@ run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 r01     ad69a5e      synthesis     n/a       n/a        n/a       n/a       n/a    10,859
 r02     f90cc7e      placement     -155.0    -44.3      -11.1     n/a       n/a    11,627
+r03     177468e      placement     -65.7     -10.0      +1.2      n/a       n/a    12,532
+r04     177468e      route         -74.8     -15.6      +5.0      0         0      n/a
+r04     177468e      ECO           -70.0     -15.9      +8.0      0         0      n/a
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
