@@ -37,6 +37,6 @@ log-depth younger-than compare, which synthesis re-chained while each flush
 bit drove more inputs, and a divide grant masked by the per-entry kill match,
 which put a 20-input OR after the compare. Both were taken back out.
 
-The 50 ps of the plan's flush budget for wire (110 ps) and compare (90 ps)
-are not met in this floorplan, and the miss is listed in the sign-off pending
-list with its figure.
+The specification's flush budget of 110 ps of wire and 90 ps of compare is
+not met in this floorplan. The miss is listed in the sign-off pending list
+with its figure.
