@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# signoff.mk  Equivalence, early and full sign-off runs
+# -----------------------------------------------------------------------------
+# These targets read what the flow has built and never start a flow stage, so
+# that CI can call them after the stage it ran.
+
+include tools/equiv.mk
+
+.PHONY: equiv early logic gatesim signoff
+
+SIGNOFF_TOP      = phlox_iq
+SIGNOFF_CONFIG   = signoff/$(SIGNOFF_TOP).toml
+SIGNOFF_THREADS ?= 4
+SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+SIGNOFF_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_MACRO    = $(SIGNOFF_LIB_DIR)/fakeregfile_32x46.lib
+
+# Layouts of the flow, in stage order: the last that exists is checked.
+SIGNOFF_PLACED   = build/flow/place/$(SIGNOFF_TOP).def
+SIGNOFF_LAYOUTS  = $(SIGNOFF_PLACED) build/flow/route/$(SIGNOFF_TOP).def build/flow/final/$(SIGNOFF_TOP).def
+SIGNOFF_LAST     = $(lastword $(wildcard $(SIGNOFF_LAYOUTS)))
+
+# =============================================================================
+# Equivalence of the last layout netlist with the RTL
+# =============================================================================
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real build folder with the two designs one folder below.
+# Scan is held off and scan_out, which the RTL ties low, is left out of both.
+EQUIV_DIR       = build/equiv
+EQUIV_RTL       = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIV_CLOCKS    = clk pclk
+EQUIV_RESETS    = rst_n=0 presetn=0
+EQUIV_HOLD      = 4
+EQUIV_CONSTANTS = scan_en=0
+EQUIV_REMOVED   = scan_out
+EQUIV_PARAMS    = ENTRIES=$(or $(ENTRIES),20)
+EQUIV_LIBRARIES = $(sort $(wildcard $(SIGNOFF_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) $(SIGNOFF_MACRO)
+EQUIV_REF_LIBS  = $(wildcard $(SIGNOFF_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib) $(SIGNOFF_MACRO)
+
+equiv:
+	@test -n "$(SIGNOFF_LAST)" || { echo "equiv: no layout DEF under build/flow"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	@echo "equiv: $(SIGNOFF_LAST) against the RTL"
+	$(call equiv_reference,$(SIGNOFF_TOP),$(EQUIV_DIR)/ref/$(SIGNOFF_TOP).v,$(EQUIV_REMOVED),$(EQUIV_REF_LIBS),$(EQUIV_PARAMS),$(EQUIV_RTL)) \
+		> $(EQUIV_DIR)/ref/log.txt 2>&1 || { tail -20 $(EQUIV_DIR)/ref/log.txt; exit 1; }
+	NETLIST_DEF=$(SIGNOFF_LAST) NETLIST_OUT=$(EQUIV_DIR)/net/$(SIGNOFF_TOP).v \
+	NETLIST_DROP_PORTS='$(addsuffix *,$(EQUIV_REMOVED))' \
+	$(PNR_RUN) scripts/export_netlist.tcl > $(EQUIV_DIR)/net/log.txt 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/net/log.txt; exit 1; }
+	$(call equiv_job,$(SIGNOFF_TOP),$(EQUIV_LIBRARIES),$(EQUIV_CLOCKS),$(EQUIV_RESETS),$(EQUIV_HOLD),$(EQUIV_CONSTANTS),$(EQUIV_DIR)/job.yaml)
+	folder=$$(realpath $(EQUIV_DIR)) && cd $$folder && $(EQUIV_RUN) job.yaml > run.txt 2>&1; \
+	status=$$?; tail -3 $$folder/run.txt; \
+	test $$status -eq 0 || { echo "equiv: exit $$status, not proved"; exit 1; }
+
+# =============================================================================
+# Sign-off runs
+# =============================================================================
+# Constraints and taps of the placed design
+early:
+	@test -f $(SIGNOFF_PLACED) || { echo "early: $(SIGNOFF_PLACED) is missing"; exit 1; }
+	$(SIGNOFF_RUN) --early $(SIGNOFF_PLACED) --out build/signoff_early
+
+# Crossings and structure of the synthesized netlist, before any layout. The
+# logic checks read files.def, so the netlist is written as an unplaced DEF.
+SIGNOFF_SYNTH     = build/flow/synth/$(SIGNOFF_TOP).v
+SIGNOFF_SYNTH_DEF = build/signoff_netlist/$(SIGNOFF_TOP).def
+
+logic:
+	@test -f $(SIGNOFF_SYNTH) || { echo "logic: $(SIGNOFF_SYNTH) is missing"; exit 1; }
+	mkdir -p $(dir $(SIGNOFF_SYNTH_DEF))
+	NETLIST_IN=$(SIGNOFF_SYNTH) NETLIST_DEF=$(SIGNOFF_SYNTH_DEF) \
+	$(PNR_RUN) scripts/netlist_def.tcl > $(dir $(SIGNOFF_SYNTH_DEF))log.txt 2>&1 \
+		|| { tail -20 $(dir $(SIGNOFF_SYNTH_DEF))log.txt; exit 1; }
+	$(SIGNOFF_RUN) --only crossings,structure,size,equiv,rtl --out build/signoff_logic \
+		-D layout=$(SIGNOFF_SYNTH_DEF)
+
+gatesim:
+	$(SIGNOFF_RUN) --only gatesim --out build/signoff_gatesim
+
+# The whole run takes about 36 GB: run nothing else beside it.
+signoff: equiv
+	$(SIGNOFF_RUN)

@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# export_netlist.tcl  Verilog netlist of a layout, for equivalence
+# -----------------------------------------------------------------------------
+# NETLIST_DEF is the layout (a DEF, or a netlist for a check before layout),
+# NETLIST_OUT the netlist written. NETLIST_DROP_PORTS lists
+# output ports taken off this copy: the scan outputs, which the RTL ties low
+# and the equivalence check leaves out on both sides.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# =============================================================================
+# Layout
+# =============================================================================
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_32x46.lef
+if {[file extension $::env(NETLIST_DEF)] eq ".v"} {
+    read_verilog $::env(NETLIST_DEF)
+    link_design phlox_iq
+} else {
+    read_def $::env(NETLIST_DEF)
+}
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Ports left out
+# =============================================================================
+set dropped 0
+if {[info exists ::env(NETLIST_DROP_PORTS)]} {
+    foreach pattern $::env(NETLIST_DROP_PORTS) {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                if {[$bterm getIoType] ne "OUTPUT"} {
+                    error "export netlist: [$bterm getName] is not an output"
+                }
+                odb::dbBTerm_destroy $bterm
+                incr dropped
+            }
+        }
+    }
+    if {$dropped == 0} {
+        error "export netlist: no port matches $::env(NETLIST_DROP_PORTS)"
+    }
+}
+
+# =============================================================================
+# Netlist
+# =============================================================================
+# Taps, fill and decap carry no logic and have no Liberty function.
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+    if {[regexp {^(TAPCELL|FILLER|FILLERxp|DECAP)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
+puts "export netlist: [llength [$block getInsts]] instances, $dropped ports left out, physical cells [join $physical { }]"
