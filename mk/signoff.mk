@@ -15,7 +15,9 @@ SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 SIGNOFF_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIGNOFF_MACRO    = $(SIGNOFF_LIB_DIR)/fakeregfile_32x46.lib
 
-# Layouts of the flow, in stage order: the last that exists is checked.
+# Netlist and layouts of the flow, in stage order: the last that exists is
+# checked.
+SIGNOFF_SYNTH    = build/flow/synth/$(SIGNOFF_TOP).v
 SIGNOFF_PLACED   = build/flow/place/$(SIGNOFF_TOP).def
 SIGNOFF_LAYOUTS  = $(SIGNOFF_PLACED) build/flow/route/$(SIGNOFF_TOP).def build/flow/final/$(SIGNOFF_TOP).def
 SIGNOFF_LAST     = $(lastword $(wildcard $(SIGNOFF_LAYOUTS)))
@@ -23,9 +25,11 @@ SIGNOFF_LAST     = $(lastword $(wildcard $(SIGNOFF_LAYOUTS)))
 # =============================================================================
 # Equivalence of the last layout netlist with the RTL
 # =============================================================================
-# The checker refuses a path through a link and inputs in its own folder, so
-# it runs in the real build folder with the two designs one folder below.
-# Scan is held off and scan_out, which the RTL ties low, is left out of both.
+# The claim is proved in two legs that must both pass: the RTL against the
+# synthesized netlist, then that netlist against the layout's, register by
+# register. Scan is held off and scan_out, which the RTL ties low, is left out
+# of every design. The lockup latch output is cut loose in the layout copy
+# and added as an unread input to the synthesized one.
 EQUIV_DIR       = build/equiv
 EQUIV_RTL       = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EQUIV_CLOCKS    = clk pclk
@@ -33,25 +37,35 @@ EQUIV_RESETS    = rst_n=0 presetn=0
 EQUIV_HOLD      = 4
 EQUIV_CONSTANTS = scan_en=0
 EQUIV_REMOVED   = scan_out
+EQUIV_CUT       = scan_lockup_q
 EQUIV_PARAMS    = ENTRIES=$(or $(ENTRIES),20)
 EQUIV_LIBRARIES = $(sort $(wildcard $(SIGNOFF_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) $(SIGNOFF_MACRO)
 EQUIV_REF_LIBS  = $(wildcard $(SIGNOFF_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib) $(SIGNOFF_MACRO)
+EQUIV_RTL_DIR   = $(EQUIV_DIR)/rtl
+EQUIV_PNR_DIR   = $(EQUIV_DIR)/layout
+
+# $(call equiv_netlist,layout or netlist,output,more settings)
+equiv_netlist = NETLIST_DEF=$(1) NETLIST_OUT=$(2) NETLIST_DROP_PORTS='$(addsuffix *,$(EQUIV_REMOVED))' $(3) \
+	$(PNR_RUN) scripts/export_netlist.tcl > $(dir $(2))log.txt 2>&1 || { tail -20 $(dir $(2))log.txt; exit 1; }
 
 equiv:
 	@test -n "$(SIGNOFF_LAST)" || { echo "equiv: no layout DEF under build/flow"; exit 1; }
+	@test -f $(SIGNOFF_SYNTH) || { echo "equiv: $(SIGNOFF_SYNTH) is missing"; exit 1; }
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
-	@echo "equiv: $(SIGNOFF_LAST) against the RTL"
-	$(call equiv_reference,$(SIGNOFF_TOP),$(EQUIV_DIR)/ref/$(SIGNOFF_TOP).v,$(EQUIV_REMOVED),$(EQUIV_REF_LIBS),$(EQUIV_PARAMS),$(EQUIV_RTL)) \
-		> $(EQUIV_DIR)/ref/log.txt 2>&1 || { tail -20 $(EQUIV_DIR)/ref/log.txt; exit 1; }
-	NETLIST_DEF=$(SIGNOFF_LAST) NETLIST_OUT=$(EQUIV_DIR)/net/$(SIGNOFF_TOP).v \
-	NETLIST_DROP_PORTS='$(addsuffix *,$(EQUIV_REMOVED))' \
-	$(PNR_RUN) scripts/export_netlist.tcl > $(EQUIV_DIR)/net/log.txt 2>&1 \
-		|| { tail -20 $(EQUIV_DIR)/net/log.txt; exit 1; }
-	$(call equiv_job,$(SIGNOFF_TOP),$(EQUIV_LIBRARIES),$(EQUIV_CLOCKS),$(EQUIV_RESETS),$(EQUIV_HOLD),$(EQUIV_CONSTANTS),$(EQUIV_DIR)/job.yaml)
-	folder=$$(realpath $(EQUIV_DIR)) && cd $$folder && $(EQUIV_RUN) job.yaml > run.txt 2>&1; \
-	status=$$?; tail -3 $$folder/run.txt; \
-	test $$status -eq 0 || { echo "equiv: exit $$status, not proved"; exit 1; }
+	mkdir -p $(EQUIV_RTL_DIR)/ref $(EQUIV_RTL_DIR)/net $(EQUIV_PNR_DIR)/synth $(EQUIV_PNR_DIR)/net
+
+	@echo "equiv: $(SIGNOFF_SYNTH) against the RTL"
+	$(call equiv_reference,$(SIGNOFF_TOP),$(EQUIV_RTL_DIR)/ref/$(SIGNOFF_TOP).v,$(EQUIV_REMOVED),$(EQUIV_REF_LIBS),$(EQUIV_PARAMS),$(EQUIV_RTL)) \
+		> $(EQUIV_RTL_DIR)/ref/log.txt 2>&1 || { tail -20 $(EQUIV_RTL_DIR)/ref/log.txt; exit 1; }
+	$(call equiv_netlist,$(SIGNOFF_SYNTH),$(EQUIV_RTL_DIR)/net/$(SIGNOFF_TOP).v)
+	$(call equiv_job,$(SIGNOFF_TOP),$(EQUIV_LIBRARIES),$(EQUIV_CLOCKS),$(EQUIV_RESETS),$(EQUIV_HOLD),$(EQUIV_CONSTANTS),$(EQUIV_RTL_DIR)/job.yaml)
+	$(call equiv_check,$(EQUIV_RTL_DIR),synthesized netlist against the RTL)
+
+	@echo "equiv: $(SIGNOFF_LAST) against $(SIGNOFF_SYNTH)"
+	$(call equiv_netlist,$(SIGNOFF_SYNTH),$(EQUIV_PNR_DIR)/synth/$(SIGNOFF_TOP).v,NETLIST_ADD_INPUTS='$(EQUIV_CUT)')
+	$(call equiv_netlist,$(SIGNOFF_LAST),$(EQUIV_PNR_DIR)/net/$(SIGNOFF_TOP).v,NETLIST_FREE_NETS='$(EQUIV_CUT)')
+	$(call equiv_layout_job,$(SIGNOFF_TOP),$(EQUIV_LIBRARIES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),$(EQUIV_PNR_DIR)/job.yaml)
+	$(call equiv_check,$(EQUIV_PNR_DIR),layout netlist against the synthesized netlist)
 
 # =============================================================================
 # Sign-off runs
@@ -63,7 +77,6 @@ early:
 
 # Crossings and structure of the synthesized netlist, before any layout. The
 # logic checks read files.def, so the netlist is written as an unplaced DEF.
-SIGNOFF_SYNTH     = build/flow/synth/$(SIGNOFF_TOP).v
 SIGNOFF_SYNTH_DEF = build/signoff_netlist/$(SIGNOFF_TOP).def
 
 logic:

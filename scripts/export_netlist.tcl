@@ -4,7 +4,9 @@
 # NETLIST_DEF is the layout (a DEF, or a netlist for a check before layout),
 # NETLIST_OUT the netlist written. NETLIST_DROP_PORTS lists
 # output ports taken off this copy: the scan outputs, which the RTL ties low
-# and the equivalence check leaves out on both sides.
+# and the equivalence check leaves out on both sides. NETLIST_FREE_NETS names
+# nets driven by a latch that are cut loose and become inputs of this copy,
+# and NETLIST_ADD_INPUTS names inputs added, unconnected, to the other side.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -47,6 +49,50 @@ if {[info exists ::env(NETLIST_DROP_PORTS)]} {
 }
 
 # =============================================================================
+# Scan lockup latch cut loose
+# =============================================================================
+# The lockup latch feeds only a scan input, which scan_en=0 never selects.
+# Its output becomes a free input of the copy, so that the check covers any
+# value the latch could hold, and the same input is added unconnected to the
+# synthesized netlist, which has no latch.
+set freed 0
+if {[info exists ::env(NETLIST_FREE_NETS)]} {
+    foreach name $::env(NETLIST_FREE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "export netlist: no net $name to cut loose"
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 0} {
+            error "export netlist: $name has [llength $drivers] cell drivers and [llength [$net getBTerms]] ports"
+        }
+        set latch [lindex $drivers 0]
+        set master [[$latch getMaster] getName]
+        if {![regexp {^D[HL]Lx} $master]} {
+            error "export netlist: $name is driven by [$latch getName] ($master), not a latch"
+        }
+        odb::dbInst_destroy $latch
+        [odb::dbBTerm_create $net $name] setIoType INPUT
+        incr freed
+    }
+}
+
+if {[info exists ::env(NETLIST_ADD_INPUTS)]} {
+    foreach name $::env(NETLIST_ADD_INPUTS) {
+        if {[$block findNet $name] ne "NULL"} {
+            error "export netlist: net $name exists already"
+        }
+        [odb::dbBTerm_create [odb::dbNet_create $block $name] $name] setIoType INPUT
+        incr freed
+    }
+}
+
+# =============================================================================
 # Netlist
 # =============================================================================
 # Taps, fill and decap carry no logic and have no Liberty function.
@@ -57,4 +103,4 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)
-puts "export netlist: [llength [$block getInsts]] instances, $dropped ports left out, physical cells [join $physical { }]"
+puts "export netlist: [llength [$block getInsts]] instances, $dropped ports left out, $freed inputs added, physical cells [join $physical { }]"
