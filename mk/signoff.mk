@@ -6,7 +6,7 @@
 
 include tools/equiv.mk
 
-.PHONY: equiv early logic gatesim signoff
+.PHONY: equiv early logic gatesim signoff check-scan
 
 SIGNOFF_TOP      = phlox_iq
 SIGNOFF_CONFIG   = signoff/$(SIGNOFF_TOP).toml
@@ -19,7 +19,7 @@ SIGNOFF_MACRO    = $(SIGNOFF_LIB_DIR)/fakeregfile_32x46.lib
 # checked.
 SIGNOFF_SYNTH    = build/flow/synth/$(SIGNOFF_TOP).v
 SIGNOFF_PLACED   = build/flow/place/$(SIGNOFF_TOP).def
-SIGNOFF_LAYOUTS  = $(SIGNOFF_PLACED) build/flow/route/$(SIGNOFF_TOP).def build/flow/final/$(SIGNOFF_TOP).def
+SIGNOFF_LAYOUTS  = $(SIGNOFF_PLACED) build/flow/route/$(SIGNOFF_TOP).def build/flow/eco_shift/$(SIGNOFF_TOP).def build/flow/final/$(SIGNOFF_TOP).def
 SIGNOFF_LAST     = $(lastword $(wildcard $(SIGNOFF_LAYOUTS)))
 
 # =============================================================================
@@ -92,5 +92,18 @@ gatesim:
 	$(SIGNOFF_RUN) --only gatesim --out build/signoff_gatesim
 
 # The whole run takes about 36 GB: run nothing else beside it.
-signoff: equiv
-	$(SIGNOFF_RUN)
+# From a clean checkout: the layout to GDS, the equivalence proofs, the whole
+# sign-off run, and the project's own checks, which go on after a failing
+# run so that every miss is seen. The target fails if any of them fails.
+signoff:
+	$(MAKE) final
+	$(MAKE) equiv
+	status=0; \
+	$(SIGNOFF_RUN) --out build/signoff/$(SIGNOFF_TOP) || status=1; \
+	$(MAKE) -k checks ir-maps check-scan || status=1; \
+	exit $$status
+
+# Shift through every chain of the final layout netlist
+check-scan:
+	tclsh tests/scan_shift/scan_shift.tcl -def build/flow/final/$(SIGNOFF_TOP).def \
+		-chains build/flow/stitch/scan_chains.txt

@@ -45,9 +45,10 @@ PY
 step function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
 
 # =============================================================================
-# Layout at full size, as far as the flow goes
+# Layout at full size through detailed routing and the ECO rounds
 # =============================================================================
-step flow       make -j1 all
+step flow       make -j1 route
+step gate       tclsh scripts/flow_gate.tcl build/flow/eco_shift signoff/pending
 step early      signoff_step build/ci/signoff_early --early build/flow/place/phlox_iq.def
 step floorplan  tclsh tests/floorplan_check/floorplan_check.tcl \
                     -def build/flow/place/phlox_iq.def \
