@@ -20,6 +20,13 @@ if {$::env(PLACE_STEP) eq "global"} {
     apply_vt_plan $loop_cells $slvt_budget $slvt_cap
 
     # =========================================================================
+    # Port buffers
+    # =========================================================================
+    # Every switching port gets a buffer of its own, which placement puts
+    # next to the pin. The scan ports are buffered after the stitch.
+    buffer_ports -inputs -outputs
+
+    # =========================================================================
     # Global placement
     # =========================================================================
     set options [list -density $place_density -pad_left 1 -pad_right 1]
@@ -36,6 +43,18 @@ if {$::env(PLACE_STEP) eq "global"} {
     # =========================================================================
     # Repair and legal placement
     # =========================================================================
+    # =========================================================================
+    # Scan port buffers
+    # =========================================================================
+    # scan_en is held by case analysis in this SDC and the scan outputs were
+    # wired to the chains after the port buffers went in, so each gets its
+    # buffer here.
+    foreach port [get_ports {scan_en scan_out*}] {
+        set name [string map {[ _ ] {}} [get_name $port]]
+        insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer \
+            -buffer_name port_${name} -net_name port_${name}_net
+    }
+
     estimate_parasitics -placement
     repair_design
 
