@@ -144,8 +144,17 @@ $(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha
 	$(call run_pnr,flow/eco.tcl,$(B)/route/$(DESIGN).odb,$(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))
 	@cat $(@D)/summary.txt
 
+# The second round repairs hold in shift mode, where both clocks are timed
+# together and the scan inputs are constrained.
+$(B)/eco_shift/inputs.sha: $(B)/eco/$(DESIGN).odb flow/eco.tcl constraints/shift.sdc $(ROUTE_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/eco_shift/$(DESIGN).odb: $(B)/eco_shift/inputs.sha
+	$(call run_pnr,flow/eco.tcl,$(B)/eco/$(DESIGN).odb,STAGE_SDC=constraints/shift.sdc)
+	@cat $(@D)/summary.txt
+
 cts: $(B)/cts/$(DESIGN).odb
-route: $(B)/eco/$(DESIGN).odb
+route: $(B)/eco_shift/$(DESIGN).odb
 
 # =============================================================================
 # Final database, GDS and picture
@@ -160,11 +169,11 @@ GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 # The payload SRAM has no layout in the kit and stays a black box.
 GDS_EMPTY  = fakeregfile_.*
 
-$(B)/final/inputs.sha: $(B)/eco/$(DESIGN).odb flow/gds.py FORCE
+$(B)/final/inputs.sha: $(B)/eco_shift/$(DESIGN).odb flow/gds.py FORCE
 	$(call stamp,$(GDS_EMPTY))
 
 $(B)/final/$(DESIGN).gds: $(B)/final/inputs.sha
-	cp $(B)/eco/$(DESIGN).odb $(B)/eco/$(DESIGN).def $(@D)/
+	cp $(B)/eco_shift/$(DESIGN).odb $(B)/eco_shift/$(DESIGN).def $(@D)/
 	start=$$(date +%s); \
 	$(GDS_RUN) -rd design_def=$(@D)/$(DESIGN).def -rd out=$@ \
 	-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \

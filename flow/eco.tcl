@@ -2,7 +2,10 @@
 # eco.tcl  Timing repair round on a routed database
 # -----------------------------------------------------------------------------
 # STAGE_IN is the routed database. SPEF_DIR may hold the sign-off parasitics
-# (slow.spef, fast.spef), and ECO_EDITS a script of netlist edits.
+# (slow.spef, fast.spef), and ECO_EDITS a script of netlist edits. STAGE_SDC
+# names the mode; a second round in shift mode repairs the hold of the scan
+# inputs and of the pclk to clk synchronizers, which the functional
+# constraints leave unchecked.
 set stage_corners {slow fast}
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
@@ -14,8 +17,10 @@ source flow/report.tcl
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc $stage_sdc
+if {$stage_sdc eq "constraints/func.sdc"} {
+    unset_case_analysis [get_ports scan_en]
+}
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 if {[info exists ::env(SPEF_DIR)]} {

@@ -49,11 +49,16 @@ if {[file extension $stage_in] eq ".v"} {
     read_db $stage_in
 }
 
-read_sdc constraints/func.sdc
+# STAGE_SDC picks the mode; the functional one unless a stage names shift.
+set stage_sdc constraints/func.sdc
+if {[info exists ::env(STAGE_SDC)]} { set stage_sdc $::env(STAGE_SDC) }
+read_sdc $stage_sdc
 
-# Scan enable stays free in the flow, so that shift paths get hold repair; the
-# sign-off modes hold it by case analysis.
-unset_case_analysis [get_ports scan_en]
+# Scan enable stays free in the functional mode of the flow, so that shift
+# paths get hold repair; the sign-off modes hold it by case analysis.
+if {$stage_sdc eq "constraints/func.sdc"} {
+    unset_case_analysis [get_ports scan_en]
+}
 
 # =============================================================================
 # Parasitics

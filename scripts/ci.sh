@@ -48,7 +48,8 @@ step function signoff_step build/ci/signoff_function --only lock,design,bench,co
 # Layout at full size through detailed routing and the ECO rounds
 # =============================================================================
 step flow       make -j1 route
-step gate       tclsh scripts/flow_gate.tcl build/flow/eco_shift signoff/pending
+step gate_func  tclsh scripts/flow_gate.tcl build/flow/eco signoff/pending
+step gate_shift tclsh scripts/flow_gate.tcl build/flow/eco_shift signoff/pending
 step early      signoff_step build/ci/signoff_early --early build/flow/place/phlox_iq.def
 step floorplan  tclsh tests/floorplan_check/floorplan_check.tcl \
                     -def build/flow/place/phlox_iq.def \
