@@ -67,10 +67,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut
 # =============================================================================
 # Payload SRAMs
 # =============================================================================
-# Their supply pins are M4 bars across the macro; the core's M5 straps land on them.
+# Their supply pins are M4 bars across the macro. With the core's straps
+# alone a macro had one M5 strap of each rail, and no M6 strap over the
+# 33.6 um stack of two abutted macros, so its current ran up to 17 um along a
+# 0.12 um M5 strap (42 mV of drop). Each macro now has its own straps on M5,
+# M6 and M7, which reach the M8 mesh straight above it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5 width] \
+    -spacing [dict get $sram_m5 spacing] -pitch [dict get $sram_m5 pitch] \
+    -offset [dict get $sram_m5 offset]
+add_pdn_stripe -grid sram -layer M6 -width [dict get $sram_m6 width] \
+    -spacing [dict get $sram_m6 spacing] -pitch [dict get $sram_m6 pitch] \
+    -offset [dict get $sram_m6 offset]
+add_pdn_stripe -grid sram -layer M7 -width [dict get $sram_m7 width] \
+    -spacing [dict get $sram_m7 spacing] -pitch [dict get $sram_m7 pitch] \
+    -offset [dict get $sram_m7 offset]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch $m7_m8_cut
 
 pdngen
 

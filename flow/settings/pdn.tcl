@@ -18,6 +18,12 @@ set m5_strap      {width 0.120 spacing 0.072 pitch 5.4}
 set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap      {width 0.544 spacing 0.544 pitch 10.8}
 
+# Over each payload SRAM, from its own origin: two VDD and VSS pairs on M5
+# and M7, and a pair every 2.7 um on M6.
+set sram_m5       {width 0.120 spacing 0.600 pitch 2.880 offset 0.600}
+set sram_m6       {width 0.288 spacing 0.096 pitch 2.700 offset 0.513}
+set sram_m7       {width 0.544 spacing 0.544 pitch 3.040 offset 0.200}
+
 # =============================================================================
 # Mesh under the bumps
 # =============================================================================
