@@ -67,15 +67,15 @@ R10   The loop budget was optimistic.     high      The loop cone is SLVT and   
       From the SS Liberty the loop's                counted against the 32% cap,      ``ENTRIES`` 20 with the
       logic takes 1,051 ps in RVT, 777              which leaves about 70 ps. A miss  ready-to-ready paths from ALU0
       in LVT and 634 in SLVT, and the               is met by the floorplan and the   and ALU4 to AGU0 and AGU2, and
-      margins add about 145 ps against              loop's structure.                 the SLVT share (run record of
-      847.                                                                            the first placement)
+      margins add about 145 ps against              loop's structure.                 the SLVT share (runs r02, r03)
+      847.
 R11   A dispatch column 12 um wide had    medium    The column is 20 um wide (1,283   overflow for each layer in the
-      770 vertical tracks on M3, M5 and             tracks), and the issue channel    dispatch column (run record of
-      M7 for the crossbar's 804 nets,               narrows to 11 um.                 the first global route)
+      770 vertical tracks on M3, M5 and             tracks), and the issue channel    dispatch column (run r04)
+      M7 for the crossbar's 804 nets,               narrows to 11 um.
       before straps and local wiring.
 R12   The entry array is about 65% dense  high      Macro pairs of neighbouring       density for each region after
-      at synthesis and 70 to 81% after              strips abut so that their gaps    global placement (run record
-      tree and repair growth, while the             hold rows, the array takes the    of the first placement),
+      at synthesis and 70 to 81% after              strips abut so that their gaps    global placement (runs r02,
+      tree and repair growth, while the             hold rows, the array takes the    r03),
       average is 62%. Legalizing at that            width freed, the outline is       utilization of the placed and
       density pushed cells out and cost             fixed from the routed area, and   routed design in the floorplan
       about 130 ps elsewhere.                       density is read for each region.  check
@@ -83,15 +83,13 @@ R13   The east macro of each pair faced   medium    The pair stands back to back
       the west one. Its 152 pins had                the east macro mirrored to face   nets without pin-access
       under 1 um of free M4 and no rows             the issue channel, with rows on   errors, and hold repair at FF
       for the hold buffers that every               both faces.                       with the buffers beside each
-      macro input needs.                                                              macro counted (run record of
-                                                                                      the first detailed route)
+      macro input needs.                                                              macro counted (run r04)
 R14   The 320 to 380 ps window from the   medium    Insertion is budgeted as trunk,   clock tree on the first
       southwest corner fits only with               tree and clock gate, clock cells  placement, with minimum and
       fast clock cells, and a separate              are LVT or SLVT, and the macro    maximum latency at SS, the
       macro tree would clock the macros             clock pins hang on the register   spread of the port registers
       about 150 ps early.                           tree.                             and the macro clock pin
-                                                                                      arrival (run record of the
-                                                                                      first clock tree)
+                                                                                      arrival (run r04)
 ====  ==================================  ========  ================================  ==============================
 
 Second review of the plan
@@ -123,14 +121,12 @@ S4    Dispatch could not mark a source    high      Two source-valid bits for ea
       absent, so a micro-op with one                slot (``disp_src_valid``). An     ``+test=late`` (absent
       source could wait forever on a                absent source is ready.           sources)
       stale tag.
-S5    The IR model put each rail on its   high      One 50 um array with VDD and VSS  IR run of the full sign-off,
-      own 50 um grid of bumps, twice the            alternating in a checkerboard.    not run yet
+S5    The IR model put each rail on its   high      One 50 um array with VDD and VSS  IR run of the whole sign-off
+      own 50 um grid of bumps, twice the            alternating in a checkerboard.    fed from those bumps (run r07)
       bump count of one 50 um array, so
       the computed drop was too low. On
       this die that is eight bumps a
       rail instead of four.
 ====  ==================================  ========  ================================  ==============================
 
-The layout runs named in both tables are recorded in runs/ as they are made.
-At the time of this table none of them has been made, the IR run of the full
-sign-off included.
+The layout runs named in both tables are recorded in runs/.

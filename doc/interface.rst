@@ -191,6 +191,11 @@ Port              Dir   Width   Meaning
 ``presetn``       in    1       APB reset, active low, synchronized by two ``pclk`` flops
 ================  ====  ======  ============================================================
 
+At power-up both resets must be asserted together, and ``presetn`` must have
+acted for at least three ``pclk`` edges before ``rst_n`` is released. The port
+enables live in the APB domain, so a core that leaves reset before the APB
+reset has acted sees unknown enables.
+
 Timing in cycles
 ================
 

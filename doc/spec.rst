@@ -391,12 +391,33 @@ total                                 12,854
 core at 62% utilization               20,730
 ====================================  ==============
 
-A 2:1 core of that area is about 102 by 204 um. The core is set to 101.6 by
-205.2 um (760 rows of 0.27 um, which gives eight strips of 95 rows), which is
-61.7% utilized by the estimate. The die adds 1 um on every side and is
-103.6 by 207.2 um, twice as tall as wide. The 62% target applies to the
+A 2:1 core of that area is about 102 by 204 um. The 62% target applies to the
 routed design (cells, taps and macros over the core), so the outline is fixed
-at RTL freeze from the routed cell area of the first full pass.
+at RTL freeze from the routed area of the first full pass, not from this
+estimate.
+
+Frozen outline
+--------------
+
+The first full pass grew the cells by scan, the clock tree, timing repair and
+hold buffers beyond the estimate above, and its layout was made on an outline
+sized for that growth. The outline below is frozen with the RTL. Its figures
+come from the routed design of run r07.
+
+====================================  ==================
+Item                                  Value
+====================================  ==================
+die                                   112.86 x 225.72 um
+core (1.08 um margin)                 110.70 x 223.56 um
+core area                             24,748 um²
+routed cells, taps and macros         15,393 um²
+routed utilization                    62.2%
+core for exactly 62%                  24,828 um²
+====================================  ==================
+
+A 2:1 core of 24,828 um² is 111.4 by 222.8 um, within 1 um of the core
+above, so the outline of the first pass is kept. The die width is a multiple
+of the 0.27 um row height, and the core holds 828 rows.
 
 Widths
 ------

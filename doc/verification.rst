@@ -1,0 +1,89 @@
+..
+   ----------------------------------------------------------------------------
+   verification.rst  Testbench, reference model and checks
+   ----------------------------------------------------------------------------
+
+===========================
+Phlox-IQ verification
+===========================
+
+The block is verified by a self-checking top-level testbench (``tb/``) that
+compares every port of the design, cycle by cycle, with a cycle-level
+reference model (``model/phlox_iq_model.sv``). Both were written from the
+specification, *Phlox-IQ specification* and *Phlox-IQ interface*, and not
+from the RTL. The same bench runs in Verilator, where the sign-off command
+runs it, and in the four-state simulator.
+
+1. Runs
+=======
+
+The bench has twelve runs, chosen by plusargs. All twelve take about 9 s
+together in Verilator.
+
+==============================  ==============================================================
+run                             contents
+==============================  ==============================================================
+``+test=workload``              the queues are filled, then every port issues, every tag bus
+                                toggles, all 16 SRAMs are read and six queues' SRAMs written
+                                each cycle between ``virus_start_ns`` and ``virus_end_ns``;
+                                then six operand-ready micro-ops a cycle over 1,200 cycles
+                                give ``uops_per_cycle``
+``+test=random +seed=1``        random dependencies over every queue pair and latency class
+``+test=random +seed=2``        the same with flushes and port enable changes mixed in
+``+test=flush``                 flushes against D0, D1, S, R and I, against pending multiply
+                                and divide broadcasts, a full reorder buffer flushed from
+                                the last retired index, 100 flushes at six-wide dispatch
+``+test=core_reset``            core reset alone in mid-traffic, the sender released -1, 0,
+                                +1 and +3 cycles from the block, dispatch in the first
+                                cycle that credits allow
+``+test=apb_reset``             APB reset alone in mid-traffic and mid-handshake, an access
+                                in the first cycle after it
+``+test=apb``                   every register, counters read against a count (each issue
+                                counter passes 512), port enables written mid-traffic,
+                                unmapped addresses, APB reads during a core reset
+``+test=bist +sram_fault=3H``   BIST of all 16 macros with a stuck-at fault in one, refused
+                                starts, a dispatch in each cycle around the start
+``+test=late``                  late wake and training: source broadcasts -2 to +2 cycles
+                                apart in D1 and in the array, equal tags, absent sources
+``+test=muldiv``                multiply and divide latency, slot reservation and the
+                                starvation rule, divider busy, a divide flushed in its
+                                grant cycle, in R and while pending
+``+test=latency``               dispatch to issue in 4 cycles, a dependent in every queue
+                                pair the next cycle, every entry woken from every bus slot
+                                by each source, tag 0 reused
+``+test=directed``              two ready entries in one queue, credit return on drops, a
+                                slot conflict at every slot pair, a full-queue drop in every
+                                queue, the same-group bypass, a load and an ALU tag equal
+==============================  ==============================================================
+
+Every run asserts that each dispatched reorder-buffer index issues exactly
+once and never after its flush, that credits are conserved for every queue
+in every cycle, that no dependent issues before its producer's result is
+available for its latency class, and that the bench's load unit sends no tag
+of a flushed load after the flush cycle.
+
+2. Results
+==========
+
+The figures below are from the whole sign-off run r05 on the frozen RTL.
+
+@RESULTS@
+
+3. Known weaknesses
+===================
+
+- Three mutants of the last draws were not caught and are not proved
+  equivalent by the sign-off command. A divide tag bit inverted in the first
+  stage of the divider pipeline flips back before it is used 18 cycles later,
+  and an SRAM read enable stuck at 1 outside BIST reaches no output, so both
+  change no port; this rests on reasoning only. A counter snapshot that keeps
+  following the count while the acknowledge is high returns a value within
+  the range the specification allows, but breaks the crossing rule that the
+  snapshot is held while it crosses; no function test can see it.
+- The flushed-divide cases run only in ``+test=muldiv``; random traffic
+  seldom flushes a divide in its grant cycle.
+- The bench does not probe the fast bus. A broadcast is seen only through
+  the consumers that it wakes and through slot reservation.
+- The two survivors above and the port enable timing (checked within a
+  window of 2 to 5 cycles after an APB write) are the only places where the
+  bench accepts more than one cycle.
