@@ -23,9 +23,12 @@ hold WNS           +7.0 ps     +11.0 ps
 router DRC         0           0
 =================  ==========  ==========
 
-Every other check passed (lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, placement, macros, grid, routing, parasitics,
-corners, power, drc, lvs). The failures, from the run's report:
+Every other check that finished passed (lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid,
+routing, parasitics, corners, power, drc, lvs). The run was stopped after 75
+minutes, in the timing audit behind the sdc, constrained, exceptions and
+clocks checks, to leave the machine's memory to r07; those checks are judged
+in r07. The failures, from the run's log:
 
 .. code-block:: text
 
