@@ -2,15 +2,17 @@
 .. README.rst  Run table of the phlox_iq layout
 .. ----------------------------------------------------------------------------
 
-=================
+==================
 Phlox-IQ run table
-=================
+==================
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Timing is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
 uncertainty; before the clock tree the clocks are ideal. Area is the standard
 cell area in um2, without the 16 SRAMs (1,634 um2). A record of each run is in
-this folder under the run's name.
+this folder under the run's name. For routed runs the area is that of the
+cells and taps, from the utilization check, and the hold figure of a shift
+ECO row is the shift-mode hold after that round.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -20,4 +22,7 @@ r02     f90cc7e      placement     -155.0    -44.3      -11.1     n/a       n/a 
 r03     177468e      placement     -65.7     -10.0      +1.2      n/a       n/a    12,532
 r04     177468e      route         -74.8     -15.6      +5.0      0         0      n/a
 r04     177468e      ECO           -70.0     -15.9      +8.0      0         0      n/a
+r05     84a951a      ECO           -7.7      -0.019     +11.0     0         0      13,611
+r06     1d02fff      shift ECO     -4.5      -0.013     +12.3     0         0      n/a
+r07     5cb531f      shift ECO     -17.8     -0.348     +12.3     0         0      13,759
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
