@@ -46,10 +46,10 @@ if {$::env(PLACE_STEP) eq "global"} {
     # =========================================================================
     # Scan port buffers
     # =========================================================================
-    # scan_en is held by case analysis in this SDC and the scan outputs were
-    # wired to the chains after the port buffers went in, so each gets its
-    # buffer here.
-    foreach port [get_ports {scan_en scan_out*}] {
+    # scan_en is held by case analysis in this SDC and the scan inputs and
+    # outputs were wired to the chains after the port buffers went in, so
+    # each gets its buffer here.
+    foreach port [get_ports {scan_en scan_in* scan_out*}] {
         set name [string map {[ _ ] {}} [get_name $port]]
         insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer \
             -buffer_name port_${name} -net_name port_${name}_net
