@@ -65,13 +65,38 @@ of a flushed load after the flush cycle.
 2. Results
 ==========
 
-The figures below are from the whole sign-off run r05 on the frozen RTL.
+The sign-off command ran the bench, coverage, mutants and the gate-level
+runs on the frozen RTL and its layout in run r05. The table gives its
+results.
 
-@RESULTS@
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+bench                        16 of 16 items passed, every run BENCH PASS
+coverage                     passed (90% of lines and branches needed); an
+                             earlier run on the RTL before the flush change
+                             covered 560 of 560 lines and 186 of 186 branches
+mutants                      passed over all modules and in control logic;
+                             survivors listed below
+gatesim                      24 of 24 items passed: every run on the synthesized
+                             and the final netlist, from three random starts and
+                             from all ones, including BIST of the 16 macros and
+                             the workload
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 134,
+                             ``virus_end_ns`` 190
+===========================  ========================================================
+
+The project's own checks on the layout of r08: the shift through all 16
+chains passed, and the four-state run from an unknown state found no
+unknown control output after reset on the RTL or the synthesized netlist.
 
 3. Known weaknesses
 ===================
 
+- A mutant of the last draw (the wrap-bit term of the younger-than compare
+  stuck at 1 in queue 5) was not caught: no flush in the runs meets a
+  queue 5 entry whose decision depends on it. A flush test over every queue
+  with equal and unequal wrap bits would catch it.
 - Three mutants of the last draws were not caught and are not proved
   equivalent by the sign-off command. A divide tag bit inverted in the first
   stage of the divider pipeline flips back before it is used 18 cycles later,

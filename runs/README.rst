@@ -12,7 +12,8 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard
 cell area in um2, without the 16 SRAMs (1,634 um2). A record of each run is in
 this folder under the run's name. For routed runs the area is that of the
 cells and taps, from the utilization check, and the hold figure of a shift
-ECO row is the shift-mode hold after that round.
+ECO row is the shift-mode hold after that round. The r08 row gives the
+sign-off's slack, not the flow's.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -25,4 +26,5 @@ r04     177468e      ECO           -70.0     -15.9      +8.0      0         0   
 r05     84a951a      ECO           -7.7      -0.019     +11.0     0         0      13,611
 r06     1d02fff      shift ECO     -4.5      -0.013     +12.3     0         0      n/a
 r07     5cb531f      shift ECO     -17.8     -0.348     +12.3     0         0      13,759
+r08     fdac07c      shift ECO     -23.1     -0.529     +9.7      0         0      n/a
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
