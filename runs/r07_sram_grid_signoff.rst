@@ -26,7 +26,41 @@ router DRC         0                 0
 
 The sign-off's results, from the run's log:
 
-@R07RESULTS@
+.. code-block:: text
+
+   PASS  lock, placement, design, size, grid, structure, crossings, lvs,
+         equiv, macros, parasitics, coverage, corners, rtl, bench, routing,
+         power, gatesim, drc
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad
+         between: scan_in[3]
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.070702 ns (at least 0),
+              u_control.u_apb.read_select[3]$_DFFE_PP_/QN to
+              u_control.u_counters.snapshot[0]$_SDFFE_PP0P_/D;
+              52 of 25105 endpoints miss, by 0.7941 ns in all
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 8.7586 % (at most 2.4), 61.3 mV at
+              u_queue3.u_payload_hi.u_macro (97.734, 149.328)
+         fail drop/VSS: 9.4374 % (at most 2.4), 66.1 mV at
+              u_queue1.u_payload_hi.u_macro (97.734, 92.688)
+
+The mutants, clocks, sdc, constrained, exceptions, goals, faults and record
+checks had not ended when this record was written (the timing audit behind
+four of them ran for over 50 minutes in r05 as well), so they are not
+judged by this run.
+
+The IR maps after the grid change are ``doc/ir/VDD_after.png`` and
+``doc/ir/VSS_after.png``. This run is the first fed from the bumps, so its
+figures are not comparable with the maps of r05, which were fed from every
+M9 strap. The SRAMs are still the worst points, but the logic itself now
+reaches 42 mV (6.0%) on the east side of the die, far from the bumps of its
+rail. Meeting 2.4% needs a far stronger M8 and M9 mesh (wider straps and more
+M7 to M8 vias) and a lower path from the mesh into each mirrored SRAM; no
+run has tried that yet.
+
+A scan input was also left without a port buffer (``scan_in[3]``), which
+r08 fixes.
 
 The remaining setup miss of this run is a side effect of r06: the shift-mode
 hold round put delay cells on the crossing from ``u_control.u_apb`` into the
