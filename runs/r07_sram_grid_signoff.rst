@@ -30,7 +30,7 @@ The sign-off's results, from the run's log:
 
    PASS  lock, placement, design, size, grid, structure, crossings, lvs,
          equiv, macros, parasitics, coverage, corners, rtl, bench, routing,
-         power, gatesim, drc
+         power, gatesim, drc, mutants
    FAIL  electrical   12 of 13 items passed
          fail port_buffers: 1 ports meet logic with no buffer or pad
          between: scan_in[3]
@@ -45,8 +45,8 @@ The sign-off's results, from the run's log:
          fail drop/VSS: 9.4374 % (at most 2.4), 66.1 mV at
               u_queue1.u_payload_hi.u_macro (97.734, 92.688)
 
-The mutants, clocks, sdc, constrained, exceptions, goals, faults and record
-checks had not ended when this record was written (the timing audit behind
+The clocks, sdc, constrained, exceptions, goals, faults and record checks
+had not ended when this record was written (the timing audit behind
 four of them ran for over 50 minutes in r05 as well), so they are not
 judged by this run.
 
