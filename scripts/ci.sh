@@ -5,6 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The flow's platform files, where the machine does not name them
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+
 passed=0
 failed=0
 mkdir -p build/ci
