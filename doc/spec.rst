@@ -41,9 +41,9 @@ payload               92 bits       bits 45:0 in the low macro, bits 91:46 in th
                                     macro
 ====================  ============  ==================================================
 
-``ENTRIES`` is fixed after trial synthesis. The value used throughout this
-specification is 20, pending the synthesis count, and every figure that
-depends on it is derived in section 11.
+``ENTRIES`` is 20. Trial synthesis gave 79,023 cells at 20 and 82,195 at 21
+(run r01), so 20 comes nearest the planned 80,000. Every figure that depends
+on it is derived in section 11.
 
 Queues and ports
 ================

@@ -37,3 +37,7 @@ with this figure.
 The scan shift test passed on this layout's netlist (16 chains of 750 and
 751 flops, every bit checked), and both equivalence proofs passed (the RTL
 against the synthesized netlist, and that against the routed netlist).
+
+The early sign-off on this layout's placed design (``--early``) passed its
+sdc, constrained and exceptions checks in both modes, so the new shift-mode
+exception matches real paths.
