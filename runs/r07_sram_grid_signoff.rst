@@ -45,10 +45,21 @@ The sign-off's results, from the run's log:
          fail drop/VSS: 9.4374 % (at most 2.4), 66.1 mV at
               u_queue1.u_payload_hi.u_macro (97.734, 92.688)
 
-The clocks, sdc, constrained, exceptions, goals, faults and record checks
-had not ended when this record was written (the timing audit behind
-four of them ran for over 50 minutes in r05 as well), so they are not
-judged by this run.
+The clocks, sdc, constrained, exceptions and goals checks passed as well.
+The run's last lines:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for phlox_iq
+   figures: ... power_mw=175.57 period_ns=0.847 setup_slack_ns=-0.070702
+            hold_slack_ns=0.011769 ...
+   SIGNOFF FAIL phlox_iq (not signed off): 25 passed; failed: ir, slack,
+            electrical, record
+
+Its clock figures: mean latency 341 ps, skew 28.1 ps, port register spread
+15.8 ps. The power of the workload's power-virus window is 175.6 mW, about
+twice the plan's estimate of 60 to 90 mW.
 
 The IR maps after the grid change are ``doc/ir/VDD_after.png`` and
 ``doc/ir/VSS_after.png``. This run is the first fed from the bumps, so its
