@@ -35,27 +35,44 @@ proc spine_offset {strap} {
     return $offset
 }
 
+proc add_straps {grid layer strap {offset ""}} {
+    if {$offset eq ""} { set offset [dict get $strap offset] }
+    set count {}
+    if {[dict exists $strap count]} { set count [list -number_of_straps [dict get $strap count]] }
+    add_pdn_stripe -grid $grid -layer $layer -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset $offset {*}$count
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] \
-    -spacing [dict get $m5_strap spacing] -pitch [dict get $m5_strap pitch] \
-    -offset [spine_offset $m5_strap]
-add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] \
-    -spacing [dict get $m6_strap spacing] -pitch [dict get $m6_strap pitch] \
-    -offset [dict get $m6_strap offset]
-add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] \
-    -spacing [dict get $m7_strap spacing] -pitch [dict get $m7_strap pitch] \
-    -offset [spine_offset $m7_strap]
+add_straps core M5 $m5_strap [spine_offset $m5_strap]
+add_straps core M6 $m6_strap
+add_straps core M7 $m7_strap [spine_offset $m7_strap]
 
-# VDD and VSS straps alternate at half the pitch.
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset
+# Column straps, placed from the SRAM macros found in the block
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set sram_west $core_x1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set sram_west [expr {min($sram_west, [[$inst getBBox] xMin] / double($dbu))}]
+    }
+}
+set phase  [spine_offset $m7_strap]
+set step   [dict get $column_m7 pitch]
+set pair   [expr {2 * [dict get $column_m7 width] + [dict get $column_m7 spacing]}]
+set start  [expr {$phase + ceil(($sram_west - $core_x0 - $phase) / $step) * $step}]
+dict set column_m7 offset $start
+dict set column_m7 count [expr {int(floor(($core_x1 - $core_x0 - $start - $pair) / $step)) + 1}]
+add_straps core M7 $column_m7
+add_straps core M8 $m8_strap
+add_straps core M9 $m9_strap
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -67,22 +84,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut
 # =============================================================================
 # Payload SRAMs
 # =============================================================================
-# Their supply pins are M4 bars across the macro. With the core's straps
-# alone a macro had one M5 strap of each rail, and no M6 strap over the
-# 33.6 um stack of two abutted macros, so its current ran up to 17 um along a
-# 0.12 um M5 strap (42 mV of drop). Each macro now has its own straps on M5,
-# M6 and M7, which reach the M8 mesh straight above it.
+# Their supply pins are eleven M4 bars of each rail across the macro. Each
+# macro has its own straps on M5, M6 and M7, which reach the M8 mesh straight
+# above it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5 width] \
-    -spacing [dict get $sram_m5 spacing] -pitch [dict get $sram_m5 pitch] \
-    -offset [dict get $sram_m5 offset]
-add_pdn_stripe -grid sram -layer M6 -width [dict get $sram_m6 width] \
-    -spacing [dict get $sram_m6 spacing] -pitch [dict get $sram_m6 pitch] \
-    -offset [dict get $sram_m6 offset]
-add_pdn_stripe -grid sram -layer M7 -width [dict get $sram_m7 width] \
-    -spacing [dict get $sram_m7 spacing] -pitch [dict get $sram_m7 pitch] \
-    -offset [dict get $sram_m7 offset]
+add_straps sram M5 $sram_m5
+add_straps sram M6 $sram_m6
+add_straps sram M7 $sram_m7
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut

@@ -4,16 +4,14 @@
 # -----------------------------------------------------------------------------
 # Usage: tclsh scripts/bump_sources.tcl PLACED.def > sources.toml
 #
-# Bumps stand on a 50 um array from the die origin, first site at 12.5 um,
-# with VDD where i + j is even and VSS where it is odd. Each bump becomes
-# feed points on the M9 straps of its own net under a 20 um pad. A bump with
-# no strap of its net under its pad is an error, because the ir check would
-# then be fed from fewer bumps than the package has.
-
-set bump_pitch   50.0
-set bump_first   12.5
-set pad_size     20.0
-set point_step   5.0
+# The bump array and the M9 strap width come from the grid settings, so the
+# feed points follow the grid the flow built. Each bump becomes feed points
+# on the M9 straps of its own net under its pad, spaced one strap width
+# apart so that their squares tile the straps. A bump with no strap of its
+# net under its pad is an error, because the ir check would then be fed from
+# fewer bumps than the package has.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings pdn.tcl]
+set point_step   [dict get $m9_strap width]
 set strap_layer  M9
 
 if {[llength $argv] != 1} {
@@ -95,10 +93,10 @@ proc strap_points {strap units cx cy half step} {
 set errors {}
 set bumps {}
 array set sources {VDD {} VSS {}}
-for {set i 0} {$die_x0 + $bump_first + $i * $bump_pitch <= $die_x1} {incr i} {
-    for {set j 0} {$die_y0 + $bump_first + $j * $bump_pitch <= $die_y1} {incr j} {
-        set cx [expr {$die_x0 + $bump_first + $i * $bump_pitch}]
-        set cy [expr {$die_y0 + $bump_first + $j * $bump_pitch}]
+for {set i 0} {$die_x0 + $bump_first_x + $i * $bump_pitch <= $die_x1} {incr i} {
+    for {set j 0} {$die_y0 + $bump_first_y + $j * $bump_pitch <= $die_y1} {incr j} {
+        set cx [expr {$die_x0 + $bump_first_x + $i * $bump_pitch}]
+        set cy [expr {$die_y0 + $bump_first_y + $j * $bump_pitch}]
         set rail [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
         set points {}
         foreach strap $straps {

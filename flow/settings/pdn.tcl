@@ -9,6 +9,19 @@ set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
 # =============================================================================
+# Bumps
+# =============================================================================
+# One 50 um array, centred on the die so that the die centre is a site, with
+# VDD where the two indices add up to an even number and VSS where odd. The
+# die then holds three columns (x = 6.43, 56.43 and 106.43 um) and five rows
+# (y = 12.86 to 212.86 um), 8 VDD and 7 VSS sites. The east column stands
+# 6 um inside the east edge, next to the SRAM column.
+set bump_pitch    50.0
+set bump_first_x  6.43
+set bump_first_y  12.86
+set pad_size      20.0
+
+# =============================================================================
 # Straps: layer, width, VDD to VSS spacing, pitch (um)
 # =============================================================================
 set rail_width    0.018
@@ -18,26 +31,30 @@ set m5_strap      {width 0.120 spacing 0.072 pitch 5.4}
 set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap      {width 0.544 spacing 0.544 pitch 10.8}
 
-# Over each payload SRAM, from its own origin: two VDD and VSS pairs on M5
-# and M7, and a pair every 2.7 um on M6.
-set sram_m5       {width 0.120 spacing 0.600 pitch 2.880 offset 0.600}
-set sram_m6       {width 0.288 spacing 0.096 pitch 2.700 offset 0.513}
-set sram_m7       {width 0.544 spacing 0.544 pitch 3.040 offset 0.200}
+# Extra M7 pairs at a quarter of the core pitch from the west face of the
+# SRAM column to the east edge of the core, where two thirds of the current
+# is drawn. They keep the core pairs' phase, so every fourth one coincides
+# with a core pair.
+set column_m7     {width 0.544 spacing 0.544 pitch 2.7}
 
 # =============================================================================
-# Mesh under the bumps
+# Mesh on M8 and M9
 # =============================================================================
-# The bumps form one 50 um array from the die origin, sites at (12.5, 12.5)
-# plus multiples of 50 um, VDD where the two indices add up to an even number
-# and VSS where odd, so each column and row of sites holds both rails. A
-# VDD and VSS pair of straps every 10 um puts two straps of each rail under
-# every 20 um pad, whichever rail the pad carries.
-set bump_pitch    50.0
-set bump_first    12.5
-set pad_size      20.0
-set mesh_width    1.6
-set mesh_pitch    10.0
-set mesh_offset   2.5
+# M8 straps are at the layer's widest (2 um) and M9 straps as wide as the
+# bump sites allow, each with the 1 um spacing that wide metal needs. Every
+# 20 um pad covers straps of its own rail on M9.
+set m8_strap      {width 2.0 spacing 1.0 pitch 6.0 offset 0.5}
+set m9_strap      {width 4.0 spacing 1.0 pitch 10.0 offset 0.5}
+
+# =============================================================================
+# Payload SRAMs
+# =============================================================================
+# Over each macro, from its own origin. M5 pairs every 1.6 um cross all
+# eleven M4 supply bars of each rail with about 200 V4 cuts a rail, against
+# about 40 with two pairs.
+set sram_m5       {width 0.408 spacing 0.392 pitch 1.600 offset 0.200}
+set sram_m6       {width 0.288 spacing 0.096 pitch 2.700 offset 0.513}
+set sram_m7       {width 0.544 spacing 0.544 pitch 3.040 offset 0.200}
 
 # =============================================================================
 # Via arrays
