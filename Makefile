@@ -190,25 +190,26 @@ final: $(B)/final/$(DESIGN).gds $(B)/final/$(DESIGN).png
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# Each corner's timing model comes from a session of its own. The views'
-# constraints leave out the driving cells.
+# Every view comes from the final database. Each corner's timing model and
+# SPEF come from a session of its own, whose constraints leave out the driving
+# cells. The slow session also writes the netlist and the abstract.
 H = build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_INPUTS  = $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl \
+	flow/bump_pins.tcl flow/settings/pdn.tcl scripts/bump_sources.tcl
 
 $(H)/$(DESIGN).views.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(H)/$(DESIGN).slow.lib: $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl
+$(H)/$(DESIGN).%.lib $(H)/$(DESIGN).%.spef: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
-	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=slow \
-	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_slow.txt 2>&1 \
-	|| { tail -40 $(@D)/log_slow.txt; exit 1; }
+	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=$* \
+	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_$*.txt 2>&1 \
+	|| { tail -40 $(@D)/log_$*.txt; exit 1; }
 
-$(H)/$(DESIGN).fast.lib: $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl
-	@mkdir -p $(@D)
-	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=fast \
-	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_fast.txt 2>&1 \
-	|| { tail -40 $(@D)/log_fast.txt; exit 1; }
+$(H)/$(DESIGN).v $(H)/$(DESIGN).lef: $(H)/$(DESIGN).slow.lib
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(H)/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
@@ -218,8 +219,12 @@ $(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(H)/$(DESIGN).gds $(H)/$(DESIGN).slow.lib $(H)/$(DESIGN).fast.lib $(H)/func.sdc $(H)/shift.sdc
-	@ls -l $(H)
+HANDOFF_VIEWS = $(H)/$(DESIGN).gds $(H)/$(DESIGN).lef $(H)/$(DESIGN).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN).$(corner).lib $(H)/$(DESIGN).$(corner).spef) \
+	$(H)/func.sdc $(H)/shift.sdc
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $^
 
 # =============================================================================
 # Layout picture

@@ -255,6 +255,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70, help="VDD of the power corner in V")
     parser.add_argument("--out", default=os.path.join(root, "build/checks/ir_maps"))
     parser.add_argument("--label", default="", help="added to each picture's name, such as before")
+    parser.add_argument("--scale-mv", type=float, help="top of a colour scale from 0 mV, shared by maps to compare")
     arguments = parser.parse_args()
 
     try:
@@ -276,16 +277,19 @@ def main():
                 drop_of = lambda volts: 1e3 * volts
             drops = [drop_of(volts) for _, _, volts in points]
             low, high = min(drops), max(drops)
+            if arguments.scale_mv is not None and high > arguments.scale_mv:
+                raise CheckError(f"{rail}: worst drop {high:.1f} mV is above the scale's top, {arguments.scale_mv} mV")
             if high > 1e3 * arguments.supply or low < -1e3 * arguments.supply:
                 raise CheckError(f"{rail}: drops from {low:.1f} to {high:.1f} mV do not fit a {arguments.supply} V supply")
             grid = raster(points, die, drop_of)
             name = f"{rail}{'_' + arguments.label if arguments.label else ''}.png"
             path = os.path.join(arguments.out, name)
             title = f"{rail} drop, worst {high:.1f} mV ({100 * high / (1e3 * arguments.supply):.2f}%)"
+            scale = (0.0, arguments.scale_mv) if arguments.scale_mv is not None else (low, high)
             if renderer == "matplotlib":
-                matplotlib_map(path, grid, title, low, high, die)
+                matplotlib_map(path, grid, title, *scale, die)
             else:
-                plain_map(path, grid, title, low, high)
+                plain_map(path, grid, title, *scale)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise CheckError(f"{path} was not written")
             print(f"  {rail}: {len(points)} points, {low:.2f} to {high:.2f} mV, {path}")
