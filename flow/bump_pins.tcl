@@ -33,8 +33,8 @@ foreach rail {VDD VSS} {
 # =============================================================================
 # The same array as the bump feed points of the IR check: sites at
 # (bump_first_x, bump_first_y) plus multiples of bump_pitch from the die
-# origin, VDD where the two indices
-# add up to an even number. A pad is clipped to the die.
+# origin, VDD where the two indices add up to an even number. A pad is
+# clipped to the die.
 set pitch [expr {round($bump_pitch * $units)}]
 set first_x [expr {round($bump_first_x * $units)}]
 set first_y [expr {round($bump_first_y * $units)}]
