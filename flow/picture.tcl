@@ -10,17 +10,31 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(PICTURE_DEF)
 
+# Strip boundaries, from the core inset and the eight equal strips
+source flow/settings/floorplan.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set strip_height [expr {($die_y1 - 2 * $core_margin) / [llength $strips]}]
+
 # The viewer draws only from inside its own event loop, so the drawing
-# commands go to gui::show as one script. Cells, macros and the upper straps
-# show; rails and pins are left out.
+# commands go to gui::show as one script. Cells, the SRAMs and the signal
+# wires on M7 show. The supply nets, the M8 and M9 mesh, fill cells and the
+# lower layers are left out, so that the cells show between the wires.
 set view {
     gui::set_display_controls "Layers/*" visible false
-    foreach layer {M5 M7 M9} {
-        gui::set_display_controls "Layers/$layer" visible true
-    }
-    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Layers/M7" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Instances/*" visible true
+}
+for {set index 1} {$index < [llength $strips]} {incr index} {
+    set y [expr {$core_margin + $index * $strip_height}]
+    append view "\ngui::add_ruler 0 $y $die_x1 $y [lindex $strips $index] strip_$index"
 }
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
 append view "\nsave_image -resolution $resolution [file normalize $::env(PICTURE_OUT)]"
