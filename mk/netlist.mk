@@ -66,7 +66,7 @@ netlist-workload: netlist-export
 # Shift through every chain, from the final DEF and the stitched chain table
 # =============================================================================
 netlist-scan:
-	@$(call netlist_log,scan,$(NETLIST_SCAN_LIMIT),tclsh tests/scan_shift/scan_shift.tcl -def $(NETLIST_FINAL_DEF) \
+	@$(call netlist_log,scan,$(NETLIST_SCAN_LIMIT),env SIM_RUN='$(NETLIST_SIM_RUN)' tclsh tests/scan_shift/scan_shift.tcl -def $(NETLIST_FINAL_DEF) \
 		-chains $(NETLIST_CHAINS) -work $(NETLIST_OUT)/scan $(if $(filter 1,$(NETLIST_BREAK)),-break))
 
 # =============================================================================

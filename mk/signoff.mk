@@ -105,5 +105,5 @@ signoff:
 
 # Shift through every chain of the final layout netlist
 check-scan:
-	tclsh tests/scan_shift/scan_shift.tcl -def build/flow/final/$(SIGNOFF_TOP).def \
+	SIM_RUN='$(SIM_RUN)' tclsh tests/scan_shift/scan_shift.tcl -def build/flow/final/$(SIGNOFF_TOP).def \
 		-chains build/flow/stitch/scan_chains.txt

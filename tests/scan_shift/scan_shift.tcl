@@ -3,7 +3,8 @@
 # scan_shift.tcl  Shift simulation of every stitched scan chain
 # -----------------------------------------------------------------------------
 # With -break the scan inputs of two flops of different chains are swapped in
-# a copy of the netlist, and the run must then fail.
+# a copy of the netlist, and the run must then fail. The simulator command
+# comes from the environment (SIM_RUN, set by make).
 
 proc fail { message } {
   puts "scan shift: FAIL, $message"
@@ -51,7 +52,11 @@ file mkdir $work
 # -----------------------------------------------------------------------------
 # Tools and inputs
 # -----------------------------------------------------------------------------
-set tools {verilator}
+if { ![info exists ::env(SIM_RUN)] || [string trim $::env(SIM_RUN)] eq "" } {
+  fail "no simulator command in SIM_RUN"
+}
+set simulator [string trim $::env(SIM_RUN)]
+set tools [list [lindex $simulator 0]]
 if { $options(-netlist) eq "" } {
   lappend tools openroad
 }
@@ -226,14 +231,9 @@ lappend design_files [file join $work cells.sv]
 # -----------------------------------------------------------------------------
 # Build and run
 # -----------------------------------------------------------------------------
-run [file join $work verilator.log] verilator --binary --timing -j 2 \
-  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \
-  --top-module scan_shift_tb -Mdir [file join $work obj] \
-  {*}$design_files
-
 set log [file join $work simulation.log]
-set status [catch { exec [file join $work obj Vscan_shift_tb] +chains=[file join $work chains.hex] >& $log }]
+cd $work
+set status [catch { exec {*}$simulator {*}$design_files --top scan_shift_tb +chains=[file join $work chains.hex] >& $log }]
 set stream [open $log]
 set result [read $stream]
 close $stream
