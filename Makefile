@@ -219,9 +219,13 @@ $(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(H)/scan_chains.txt: $(B)/stitch/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 HANDOFF_VIEWS = $(H)/$(DESIGN).gds $(H)/$(DESIGN).lef $(H)/$(DESIGN).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN).$(corner).lib $(H)/$(DESIGN).$(corner).spef) \
-	$(H)/func.sdc $(H)/shift.sdc
+	$(H)/func.sdc $(H)/shift.sdc $(H)/scan_chains.txt
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $^
