@@ -122,7 +122,7 @@ place: $(B)/place/$(DESIGN).odb
 LATER_INPUTS = flow/vt.tcl flow/report.tcl flow/settings/place.tcl flow/settings/cts.tcl $(COMMON)
 ROUTE_INPUTS = flow/settings/route.tcl $(LATER_INPUTS)
 
-$(B)/cts/inputs.sha: $(B)/place/$(DESIGN).odb flow/cts.tcl $(LATER_INPUTS) FORCE
+$(B)/cts/inputs.sha: $(B)/place/$(DESIGN).odb flow/cts.tcl flow/flush.tcl $(LATER_INPUTS) FORCE
 	$(call stamp)
 
 $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha

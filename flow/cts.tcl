@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl  Clock trunk, tree, SRAM clock pins and timing repair
+# cts.tcl  Flush cone, clock tree and timing repair
 # -----------------------------------------------------------------------------
 set stage_corners {slow fast}
 source flow/settings/floorplan.tcl
@@ -13,12 +13,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# SRAM clock pins off the tree
+# Flush compare cone
 # =============================================================================
-# The tree builder would give the macros a tree of their own that clocks them
-# about 150 ps before the registers. Their clock pins leave the net while the
-# tree is built and hang on the register tree afterwards.
-set srams {}
+source flow/flush.tcl
+
+# =============================================================================
+# SRAM clock buffers
+# =============================================================================
+# Each SRAM gets a buffer of its own beside its clock pins before the tree is
+# built. The buffer is kept, so the tree takes its input for a sink, counts
+# the delay behind it and feeds it from a tap of its own level.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name {rclk wclk} {
@@ -26,9 +30,18 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
             error "[$inst getName]/$name is not on clk"
         }
-        $iterm disconnect
     }
-    lappend srams $inst
+    set pin_box [[$inst findITerm rclk] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set macro_box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {[$macro_box xMax] / double($dbu) + 1.0}]
+    } else {
+        set x [expr {[$macro_box xMin] / double($dbu) - 2.5}]
+    }
+    set pins [list [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]]
+    set_dont_touch [insert_buffer -load_pins $pins -buffer_cell $sram_buffer \
+        -location [list $x $pin_y] -buffer_name sram_clock -net_name sram_clock_net]
 }
 
 # =============================================================================
@@ -61,83 +74,6 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -max_skew $max_skew
-
-# =============================================================================
-# SRAM clock pins onto the register tree
-# =============================================================================
-# A leaf buffer qualifies if buffers alone lead from it up to the trunk, so no
-# clock gate stands between the root and the SRAM.
-set trunk_names [lmap inst $trunk { get_full_name $inst }]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-proc on_trunk {inst trunk_names} {
-    while {[lsearch -exact $trunk_names [$inst getName]] < 0} {
-        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-        set driver [driver_of [input_net $inst]]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-    }
-    return 1
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    set clocks_registers 0
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            set clocks_registers 1
-            break
-        }
-    }
-    if {$clocks_registers && [on_trunk $inst $trunk_names]} { lappend leaves $inst }
-}
-if {![llength $leaves]} { error "no leaf buffer of the register tree found" }
-
-# The new buffer stands beside the macro's clock pins, and its input joins the
-# net that feeds the nearest leaf buffer.
-foreach sram $srams {
-    set pin_box [[$sram findITerm rclk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set macro_box [$sram getBBox]
-    if {[$sram getOrient] eq "MY"} {
-        set x [expr {[$macro_box xMax] / double($dbu) + 1.0}]
-    } else {
-        set x [expr {[$macro_box xMin] / double($dbu) - 2.5}]
-    }
-
-    set best {}
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x / double($dbu) - $pin_x) + abs($leaf_y / double($dbu) - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set parent [input_net $best]
-    foreach name {rclk wclk} { [$sram findITerm $name] connect $parent }
-    set pins [list [get_pins [$sram getName]/rclk] [get_pins [$sram getName]/wclk]]
-    insert_buffer -load_pins $pins -buffer_cell $sram_buffer -location [list $x $pin_y] \
-        -buffer_name sram_clock -net_name sram_clock_net
-}
 global_connect
 
 # =============================================================================

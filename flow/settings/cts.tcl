@@ -21,10 +21,13 @@ set cts_root_buffer  BUFx24_ASAP7_75t_L
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size     20
 set cluster_diameter 50
-set max_skew         40
 
-# Each SRAM gets a buffer of its own beside its clock pins, a sibling of the
-# nearest leaf buffer, since its two clock pins load as much as 50 flops.
+# The tree builder spends skew on data paths up to this limit. At 20 ps it
+# keeps none on purpose, so port registers and entry flops are clocked alike.
+set max_skew         20
+
+# Each SRAM gets a buffer of its own beside its clock pins, since its two
+# clock pins load as much as 50 flops.
 set sram_buffer      BUFx12_ASAP7_75t_L
 
 # =============================================================================
@@ -37,3 +40,8 @@ set latency_window   {320 380}
 # =============================================================================
 set setup_margin     10
 set hold_margin      10
+
+# =============================================================================
+# Flush compare cone
+# =============================================================================
+set flush_ports      {flush_rob* flush_valid}
