@@ -4,8 +4,10 @@
 # -----------------------------------------------------------------------------
 # Under tclsh the script checks its inputs and runs itself in openroad, which
 # passes no arguments to a script, so the options travel in the environment.
-# With -inject sram the read clock of one SRAM is moved onto the clk port net
-# after the layout is read, and the check must then fail.
+# The routed layout is timed with its extracted parasitics. With -inject sram
+# the read clock of one SRAM is moved onto the clk port net after the layout
+# is read, and with -inject pclk the clock pin of one APB register onto the
+# pclk port net; the check must then fail.
 
 # =============================================================================
 # Targets, in ps after the clk port
@@ -13,6 +15,9 @@
 set window_early   320.0
 set window_late    380.0
 set skew_limit     60.0
+
+# pclk has no insertion target, only the skew limit.
+set apb_skew_limit 60.0
 
 # A clk port net with more loads than this has no tree.
 set root_fanout    64
@@ -37,14 +42,8 @@ if { [info commands ord::get_db_block] eq "" } {
 
   set here [file dirname [file normalize [info script]]]
   set root [file dirname [file dirname $here]]
-  set options(-def) ""
-  foreach stage {final route cts} {
-    set candidate [file join $root build flow $stage phlox_iq.def]
-    if { [file isfile $candidate] } {
-      set options(-def) $candidate
-      break
-    }
-  }
+  set options(-flow)   [file join $root build flow]
+  set options(-def)    ""
   set options(-spef)   ""
   set options(-sdc)    [file join $root constraints func.sdc]
   set options(-work)   [file join $root build checks clock_window]
@@ -55,17 +54,27 @@ if { [info commands ord::get_db_block] eq "" } {
     }
     set options($option) $value
   }
-  if { $options(-def) eq "" } {
-    fail "no clock tree layout under build/flow (final, route or cts)"
-  }
-  if { $options(-spef) eq "" } {
-    set candidate [file rootname $options(-def)].spef
-    if { [file isfile $candidate] } {
-      set options(-spef) $candidate
+
+  # The final layout is the last ECO round's, whose folder holds the SPEF.
+  set flow $options(-flow)
+  foreach stage {final eco_shift eco} {
+    set candidate [file join $flow $stage phlox_iq.def]
+    if { $options(-def) eq "" && [file isfile $candidate] } {
+      set options(-def) $candidate
     }
   }
+  if { $options(-spef) eq "" && $options(-def) ne "" } {
+    set stage_dir [file dirname $options(-def)]
+    if { [file tail $stage_dir] eq "final" } {
+      set stage_dir [file join [file dirname $stage_dir] eco_shift]
+    }
+    set options(-spef) [file join $stage_dir phlox_iq.spef]
+  }
+  if { $options(-def) eq "" } {
+    fail "no routed layout under $flow (final, eco_shift or eco)"
+  }
   foreach option {-def -sdc -spef} {
-    if { $options($option) ne "" && ![file isfile $options($option)] } {
+    if { ![file isfile $options($option)] } {
       fail "$options($option) is missing"
     }
   }
@@ -83,6 +92,9 @@ if { [info commands ord::get_db_block] eq "" } {
       [expr { $value eq "" ? "" : [file normalize $value] }]
   }
   set ::env(CLOCK_WINDOW_INJECT) $options(-inject)
+  if { $options(-inject) ni {"" sram pclk} } {
+    fail "unknown injection $options(-inject)"
+  }
   set log [file join $options(-work) openroad.log]
   set status [catch { exec openroad -no_init -no_splash -exit -threads 2 [info script] >& $log } message]
   set stream [open $log]
@@ -159,27 +171,27 @@ if { [file extension $layout] eq ".odb" } {
 set block [ord::get_db_block]
 
 # Generated bad input
-set clock_port [$block findBTerm clk]
-if { $clock_port eq "NULL" || [$clock_port getNet] eq "NULL" } {
-  fault "the layout has no clk port net"
-  puts "clock window: FAIL"
-  exit 1
+set port_nets {}
+foreach clock {clk pclk} {
+  set port [$block findBTerm $clock]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    fault "the layout has no $clock port net"
+    puts "clock window: FAIL"
+    exit 1
+  }
+  dict set port_nets $clock [$port getNet]
 }
-set root_net [$clock_port getNet]
+
 if { $::env(CLOCK_WINDOW_INJECT) eq "sram" } {
-  set moved ""
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       set pin [$inst findITerm rclk]
       $pin disconnect
-      $pin connect $root_net
-      set moved [$inst getName]
+      $pin connect [dict get $port_nets clk]
+      puts "clock window: rclk of [$inst getName] moved onto the clk port net"
       break
     }
   }
-  puts "clock window: rclk of $moved moved onto the clk port net"
-} elseif { $::env(CLOCK_WINDOW_INJECT) ne "" } {
-  error "unknown injection $::env(CLOCK_WINDOW_INJECT)"
 }
 
 # Port delays play no part in clock arrival, so the constraints are read as
@@ -189,21 +201,22 @@ set ::clock_tree_built 0
 read_sdc $::env(CLOCK_WINDOW_SDC)
 set_propagated_clock [all_clocks]
 
-if { $::env(CLOCK_WINDOW_SPEF) ne "" } {
-  read_spef $::env(CLOCK_WINDOW_SPEF)
-  set parasitics "extracted, [file tail $::env(CLOCK_WINDOW_SPEF)]"
-} else {
-  # Clock wires are estimated on M5, where the tree is routed.
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, clock wires on M5"
+# The pclk injection picks its register by timing, so it follows the constraints.
+if { $::env(CLOCK_WINDOW_INJECT) eq "pclk" } {
+  set pin [lindex [all_registers -clock pclk -clock_pins] 0]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  $iterm disconnect
+  $iterm connect [dict get $port_nets pclk]
+  puts "clock window: [get_full_name $pin] moved onto the pclk port net"
 }
+read_spef $::env(CLOCK_WINDOW_SPEF)
+set parasitics "extracted, [file tail $::env(CLOCK_WINDOW_SPEF)]"
 
 # =============================================================================
 # Tree
 # =============================================================================
-set root_loads [llength [$root_net getITerms]]
+set root_loads [llength [[dict get $port_nets clk] getITerms]]
 if { $root_loads > $root_fanout } {
   fault "the clk port net drives $root_loads pins directly, so the layout has no clock tree"
 }
@@ -222,19 +235,51 @@ proc arrival_of { pin } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-set registers {}
+# A clock gate drives a clock and is no sink of the tree.
+proc gates_clock { inst } {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { [$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
 set unclocked {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if { [[$inst getMaster] isBlock] } {
+set clocked {}
+foreach clock {clk pclk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] || [gates_clock $inst] } {
+      continue
+    }
+    set time [arrival_of $pin]
+    if { $time eq "" } {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    dict set arrivals [$inst getName] $time
+    dict set clocked [$inst getName] $clock
+  }
+  set register_arrivals($clock) $arrivals
+}
+set registers $register_arrivals(clk)
+set apb_registers $register_arrivals(pclk)
+
+# Every register of the layout must be a sink of one of the two clocks.
+set registers_in_layout 0
+set missing {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] || [gates_clock $inst] } {
     continue
   }
-  set time [arrival_of $pin]
-  if { $time eq "" } {
-    lappend unclocked [get_full_name $pin]
-    continue
+  incr registers_in_layout
+  if { ![dict exists $clocked [$inst getName]] } {
+    lappend missing [$inst getName]
   }
-  dict set registers [$inst getName] $time
 }
 
 set srams {}
@@ -258,11 +303,17 @@ foreach inst [$block getInsts] {
 if { [dict size $registers] == 0 } {
   fault "no register is clocked by clk"
 }
+if { [dict size $apb_registers] == 0 } {
+  fault "no register is clocked by pclk"
+}
+if { [llength $missing] > 0 } {
+  fault "[llength $missing] of $registers_in_layout registers see neither clk nor pclk: [lrange $missing 0 2]"
+}
 if { $sram_count != 16 || [dict size $srams] != 32 } {
   fault "[dict size $srams] SRAM clock pins on $sram_count macros, not 32 on 16"
 }
 if { [llength $unclocked] > 0 } {
-  fault "[llength $unclocked] clock pins see no clk edge: [lrange $unclocked 0 2]"
+  fault "[llength $unclocked] clock pins see no clock edge: [lrange $unclocked 0 2]"
 }
 
 # =============================================================================
@@ -307,6 +358,8 @@ dict for { pin time } $all {
 set outside [lsort -real -index 0 $outside]
 lassign [summary $all] count earliest latest mean
 set skew [expr { $latest - $earliest }]
+lassign [summary $apb_registers] apb_count apb_earliest apb_latest apb_mean
+set apb_skew [expr { $apb_latest - $apb_earliest }]
 
 set report [open [file join $::env(CLOCK_WINDOW_WORK) report.txt] w]
 set lines {}
@@ -320,9 +373,12 @@ foreach name {dispatch credit issue south} {
   }
 }
 lappend lines [summary_line "all" $all]
-lappend lines [format "  insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), window %.0f to %.0f ps" \
+lappend lines [summary_line "pclk registers" $apb_registers]
+lappend lines [format "  clk: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), window %.0f to %.0f ps" \
                  $latest $window_late $skew $skew_limit $window_early $window_late]
-lappend lines "  [llength $outside] of $count clock pins outside the window"
+lappend lines [format "  pclk: insertion %.1f ps, skew %.1f ps (limit %.0f)" $apb_latest $apb_skew $apb_skew_limit]
+lappend lines "  [expr { $count + $apb_count }] clock pins of $registers_in_layout registers and $sram_count SRAMs"
+lappend lines "  [llength $outside] of $count clk pins outside the window"
 set shown $outside
 if { [llength $outside] > 10 } {
   set shown [concat [lrange $outside 0 4] [lrange $outside end-4 end]]
@@ -340,7 +396,10 @@ foreach pin [dict keys $srams] {
 close $report
 
 if { $count == 0 || [llength $outside] > 0 || $latest > $window_late || $skew > $skew_limit } {
-  fault "clock arrivals leave the window"
+  fault "clk arrivals leave the window"
+}
+if { $apb_count == 0 || $apb_skew > $apb_skew_limit } {
+  fault "pclk arrivals spread over more than $apb_skew_limit ps"
 }
 puts "clock window: [expr { [llength $faults] == 0 ? {PASS} : {FAIL} }]"
 if { [llength $faults] > 0 } {
