@@ -9,7 +9,7 @@
 # corner to the core's centre, the last of them the root. Their count sets the
 # insertion delay, which the 320 to 380 ps window bounds.
 set trunk_buffer     BUFx24_ASAP7_75t_L
-set trunk_stages     4
+set trunk_stages     3
 set trunk_layers     M5-M7
 
 # =============================================================================
