@@ -216,9 +216,8 @@ The flush is compared with every entry, every pipeline stage and every pending
 multiply and divide broadcast in cycle *f*, and the result is registered as
 one kill bit for each. From *f* + 1 on, the kill bits mask select, broadcast,
 issue and training directly from flops, so the flush adds no compare to the
-wakeup loop. The flush input is not registered on its way to the compares,
-which leaves about 400 ps for about 110 ps of wire up the spine and 90 ps of
-compare.
+wakeup loop. The flush input is not registered on its way to the compares.
+Its timing is given with the port budgets.
 
 A killed entry that was already granted is freed at the end of its R, and
 every other killed entry at the end of *f* + 1, so every entry is freed
@@ -487,8 +486,9 @@ holds about 84% of the cells, so density is read for each region after global
 placement and not only on average.
 
 The load tag and training registers sit along the south edge under the
-spine, and the flush input is buffered up the spine to the kill compares. The
-APB block, the counters and the BIST controller sit along the north edge.
+spine, and the flush input is buffered up the spine to the younger-than
+compares. The APB block, the counters and the BIST controller sit along the
+north edge.
 
 SRAM column
 -----------
@@ -530,29 +530,31 @@ bits (valid, payload 92, three tags, destination valid and index 8).
 Clock tree
 ==========
 
-The clock enters at the southwest corner, runs on an upper-layer trunk on M7
-to a root near the centre of the core, and is distributed from there by a
-balanced tree. The insertion delay target of 380 ps and the skew target of
-60 ps together mean that every register and macro clock pin sees its clock
-between 320 and 380 ps after the ``clk`` port at SS. The stages are budgeted
-below.
+The clock enters at the southwest corner, runs on a trunk of three BUFx24
+buffers on M5 to M7 to a root near the centre of the core, and is
+distributed from there by a balanced tree. The insertion delay target of
+380 ps and the skew target of 60 ps together mean that every register and
+macro clock pin sees its clock between 320 and 380 ps after the ``clk`` port
+at SS. The stages of run r11 at SS, without derates, are listed below.
 
 ================================================  ==========
 Stage at SS                                       ps
 ================================================  ==========
-trunk from the corner to the root (about 150 um)  65 to 75
-tree, five buffer levels                          190 to 215
-clock gate                                        50 to 65
-leaf wire and last-stage slew                     15 to 25
-clock pin arrival                                 320 to 380
+``clk`` port and its buffer                       about 45
+trunk of three buffers to the root (about 150 um) about 100
+tree below the root, clock gates included         about 210
+clock pin arrival, registers and SRAMs            342.0 to 373.1
 ================================================  ==========
 
-Five levels follow from about 11,700 sinks in leaf groups of about 20 and a
-fanout of four to five at each level. Clock buffers are LVT or SLVT, and
-clock wires are estimated on M5 and M7. Sinks without a clock gate are
-balanced into the same window by the tree. The macro clock pins hang on the
-register tree and not on a separate macro tree, which would clock them about
-150 ps early. Port budgets are counted from the mean arrival, 350 ps.
+Each SRAM has a buffer of its own beside its two clock pins, which load as
+much as 50 flops. The buffer is placed before the tree is built, so the tree
+builder balances it as one sink, at the level of the clock gates, with the
+registers. The macro clock pins therefore hang on the register tree and not
+on a separate macro tree, which would clock them about 150 ps early. The
+tree builder spends skew on data paths up to its skew bound, which is 20 ps,
+so port registers and entry flops are clocked alike. Clock buffers are LVT,
+and clock wires are estimated on M5. Port budgets are counted from the mean
+arrival at the registers, 355 ps at SS in run r11.
 
 Power grid
 ==========
@@ -561,75 +563,133 @@ Structure
 ---------
 
 The grid has M1 rails and M2 followpins, straps on M5, M6 and M7, and a mesh
-on M8 and M9 that carries power alone. Signals route on M1 to M7. The straps
-leave a band about 6 um wide around the fast bus spine free on M5 and M7, for
-the 144 vertical wires of the bus and its delayed copy. The starting widths
-and pitches are listed below. Every change to them is made with an IR map from
-before and after.
+on M8 and M9 that carries power alone. Signals route on M1 to M7. The M5 and
+M7 core straps leave a band around the fast bus spine free, for the 144
+vertical wires of the bus and its delayed copy. The widths and pitches below
+follow from the drop budget in the next sections. VDD and VSS straps of a
+layer alternate, and the pitch is that of one pair.
 
-======  ==========  ==========  ================  ============================================================
-Layer   Direction   Width (um)  Pitch (um)        Use
-======  ==========  ==========  ================  ============================================================
-M1, M2  horizontal  0.018       0.54              rails and followpins of each row
-M5      vertical    0.12        2.16              straps, spine band left free
-M6      horizontal  0.288       4.32              straps
-M7      vertical    0.288       4.32              straps, spine band left free
-M8      horizontal  1.0         10.0              mesh
-M9      vertical    1.0         10.0              mesh, VDD at x = 5 + 10k um and VSS at x = 10 + 10k um from
-                                                  the die origin
-======  ==========  ==========  ================  ============================================================
+======  ==========  ==========  ==========  ============================================================
+Layer   Direction   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==========  ============================================================
+M1, M2  horizontal  0.018       0.54        rails and followpins of each row
+M5      vertical    0.120       5.4         core straps, spine band left free
+M5      vertical    0.408       1.6         over each SRAM, across its eleven M4 bars of each rail
+M6      horizontal  0.288       5.4         core straps, and every 2.7 um over each SRAM
+M7      vertical    0.544       10.8        core straps, spine band left free
+M7      vertical    0.544       2.7         from the SRAM column's west face to the east edge
+M8      horizontal  2.0         6.0         mesh, at the layer's widest strap
+M9      vertical    4.0         10.0        mesh, two straps of each rail under every pad
+======  ==========  ==========  ==========  ============================================================
+
+Straps on M8 and M9 of 1 um and more need 1 um of spacing. Every crossing
+down the stack has a full via array, with cut pitches of 0.078 um between M6
+and M7 and 0.114 um above, which the kit's rules need.
 
 Bumps
 -----
 
-Supply comes from one array of bumps at 50 um pitch in both directions. The
-sites lie at (12.5 + 50\ *i*, 12.5 + 50\ *j*) um from the die origin, and
-VDD and VSS alternate in a checkerboard. A site is VDD where *i* + *j* is even
-and VSS where it is odd. The die holds *i* = 0 to 1 and *j* = 0 to 3, so
-eight sites, four for each rail, as listed below.
+Supply comes from one array of bumps at 50 um pitch in both directions, with
+VDD and VSS alternating in a checkerboard. The array is centred on the die,
+so that the die centre (56.43, 112.86) um is a site. The sites then lie at
+(6.43 + 50\ *i*, 12.86 + 50\ *j*) um from the die origin, with *i* = 0 to 2
+and *j* = 0 to 4. A site is VDD where *i* + *j* is even and VSS where it is
+odd, which gives 8 VDD and 7 VSS sites.
 
-======  ==============  ==============  ==============  ==============
-Rail    j = 0           j = 1           j = 2           j = 3
-======  ==============  ==============  ==============  ==============
-VDD     (12.5, 12.5)    (62.5, 62.5)    (12.5, 112.5)   (62.5, 162.5)
-VSS     (62.5, 12.5)    (12.5, 62.5)    (62.5, 112.5)   (12.5, 162.5)
-======  ==============  ==============  ==============  ==============
+======  ==============  ==============  ==============
+Row     x = 6.43        x = 56.43       x = 106.43
+======  ==============  ==============  ==============
+212.86  VDD             VSS             VDD
+162.86  VSS             VDD             VSS
+112.86  VDD             VSS             VDD
+62.86   VSS             VDD             VSS
+12.86   VDD             VSS             VDD
+======  ==============  ==============  ==============
 
-Each bump is modelled as source points on the M9 straps of its own rail that
-lie under a pad of 20 by 20 um centred on the site. With the M9 pitch above,
-two straps of each rail cross every pad, and points are placed every 2 um
-along them, 20 points a bump. No bump lies east of x = 72.5 um or north of
-y = 172.5 um, so the largest drop is expected in the northeast corner, over
-AGU2 and the issue channel.
+The origin was chosen from the drop map. Two thirds of the current is drawn
+in the SRAM column (x = 88.6 to 100.8 um), and the centred array puts its east
+column 6 um inside the east edge, beside that column, with at least 82% of
+every pad on the die. Four origins were compared on the same grid with the
+same powers (run r09), and the centred one gave the lowest drop.
 
-Limit
------
+==========================  ======================  ===========  ===========
+Origin of the first site    Sites on the die        VDD drop     VSS drop
+==========================  ======================  ===========  ===========
+(6.43, 12.86), centred      15, 3 columns           2.93%        3.26%
+(12.5, 12.5)                15, east column on edge 3.15%        n/a
+(44.7, 12.86)               10, 2 columns           3.48%        2.96%
+(31.43, 12.86)              10, 2 columns           3.97%        n/a
+==========================  ======================  ===========  ===========
+
+Each bump is modelled as source points on the M9 straps of its own rail
+under a pad of 20 by 20 um centred on the site, spaced one strap width
+apart, so that they cover the straps under the pad. The points are generated
+from the layout by ``scripts/bump_sources.tcl``, and the abstract's supply
+pins are the M8 and M9 straps under the same pads.
+
+Drop budget
+-----------
 
 Static drop is linear in current, so 3% at 1.25 times the power-virus power
-is 3% / 1.25 = 2.4% at the power-virus power, which is the specification's
-limit on each rail. The block is flat, so the whole limit belongs to its own
-grid from the bumps to the cells. The power-virus run issues on every port,
-toggles every tag bus, reads every macro and writes six queues' macros each
-cycle, and every macro counts 1.2 mW. The margin follows from the estimate
-below, at the typical corner used for the analysis.
+is 3% / 1.25 = 2.4% at the power-virus power, 16.8 mV of the 0.70 V supply
+at the typical corner. The block is flat, so the whole limit belongs to its
+own grid from the bumps to the cells. The level above adds its own drop
+from the package to the bumps.
 
-===========================================================  ==============
-Item                                                         Value
-===========================================================  ==============
-supply                                                       0.70 V
-limit at the power-virus power                               16.8 mV
-power-virus power (estimate, 16 macros at 19.2 mW included)  60 to 90 mW
-current on each rail                                         86 to 129 mA
-current for each bump (four a rail)                          21 to 32 mA
-largest grid resistance, bump to cell                        0.20 to 0.13
-                                                             ohm
-power density over 0.021 mm²                                 2.9 to 4.3
-                                                             W/mm²
-===========================================================  ==============
+The worst drop of run r07's grid was split into its parts by solving the
+grid again with the layers above a given level made ideal, top down. The
+drop left at each step is that of the layers below it. The split is for the
+worst point, the VDD pins of the mirrored SRAM of ALU3.
 
-A stock grid will not meet that resistance. Hot spots over the comparators
-and the clock buffers are cleared with straps, vias and spread buffers, and
-the timing is kept met.
+======================================================  ============  ==========
+Part of the path from the bump to the cell              r07 grid mV   Budget mV
+======================================================  ============  ==========
+bump feed points, M9 and M8 mesh, V8                    42.4          6
+M7 to M5 straps, V5 to V7                               11.7          5
+V2 to V4 stacks and the SRAM pin vias                   3.6           2.5
+M2 followpins, V1, M1 rails and cell pins               3.6           3.3
+total                                                   61.3          16.8
+======================================================  ============  ==========
+
+The mesh needs about seven times less resistance. M8 and M9 have a sheet
+resistance of 0.401 ohm a square in the sign-off's model, and 1.6 um straps
+every 10 um gave each rail 16% of each layer. M8's widest strap is 2 um,
+which with 1 um spacing gives each rail a third of the layer. M9 straps of
+4 um every 10 um give each rail 40% of it. That takes the mesh from about
+2.5 to about 1.1 ohm a square for each rail. The bump feed points now cover
+the straps under each pad instead of four points on each, and the centred
+array puts a column of bumps beside the SRAM column. The SRAMs' own supply
+connection had about 40 V4 cuts a rail (0.3 ohm) and now has about 200. The
+extra M7 pairs over the SRAM column and the issue channel carry the column's
+current north and south, in parallel with M9.
+
+Power and limit
+---------------
+
+The power-virus run issues on every port, toggles every tag bus, reads every
+SRAM and writes six queues' SRAMs each cycle. The specification counts each
+SRAM at 1.2 mW. The sign-off's power of that window is split below (run r07,
+typical corner).
+
+==================================  ========
+Part                                mW
+==================================  ========
+SRAMs, clock pins in the Liberty    102.1
+SRAMs, 1.2 mW each added            19.2
+SRAMs, leakage                      2.1
+combinational cells and buffers     32.0
+registers                           14.0
+clock tree                          6.2
+total                               175.6
+==================================  ========
+
+The macro's Liberty charges 1.345 pJ on each edge of each of its two clock
+pins, 6.35 mW a macro at 1.18 GHz whatever it does, and the sign-off adds the
+specification's 1.2 mW on top, so each SRAM counts 7.55 mW and the column of
+16 draws 121 mW. Counted at 1.2 mW each as the specification states, the
+window would be about 71 mW. The grid above reads 1.20% (VDD) and 1.26%
+(VSS) at that power, and about 2.8% and 3.1% at the sign-off's 175.6 mW (run
+r09). The difference is listed as an open item.
 
 Timing budget
 =============
@@ -717,10 +777,19 @@ Port              Kind        Delay (ps)  Inside (ps)   Path inside
 ================  ==========  ==========  ============  ====================================================
 ``disp_*``        input       340         482           pin to D0 register at the west edge
 ``ld_*``          input       465         357           pin to load tag register at the south edge
-``flush_*``       input       425         397           pin up the spine to every kill compare and kill flop
+``flush_*``       input       425         397           pin up the spine to every younger-than compare and
+                                                            its flop
 ``credit_*``      output      340         482           credit register at the west edge to pin
 ``iss_*``         output      380         442           issue register at the east edge to pin
 ``train_*``       output      425         397           training register at the south edge to pin
 ``apb_*``         both        5,000       4,975         on ``pclk``
 ``scan_*``        both        5,000       4,975         in ``shift``, on the 10 ns shift clock
 ================  ==========  ==========  ============  ====================================================
+
+The flush input has the least room. Of its 397 ps inside the block, the
+5% derates take about 35 ps, because the input delay counts from the mean
+arrival taken late and the younger-than flops capture on the early arrival.
+In run r11 the remainder went to about 180 ps of buffering from the south
+pins up the spine to the strips and about 160 ps of compare over five levels,
+all of it in SLVT. A buffered trunk designed up the spine, with one branch a
+strip, was tried and was no faster than the repair's own tree.

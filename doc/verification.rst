@@ -17,7 +17,7 @@ runs it, and in the four-state simulator.
 1. Runs
 =======
 
-The bench has twelve runs, chosen by plusargs. All twelve take about 9 s
+The bench has twelve runs, chosen by plusargs. All twelve take about 5.4 s
 together in Verilator.
 
 ==============================  ==============================================================
@@ -30,9 +30,12 @@ run                             contents
                                 give ``uops_per_cycle``
 ``+test=random +seed=1``        random dependencies over every queue pair and latency class
 ``+test=random +seed=2``        the same with flushes and port enable changes mixed in
-``+test=flush``                 flushes against D0, D1, S, R and I, against pending multiply
-                                and divide broadcasts, a full reorder buffer flushed from
-                                the last retired index, 100 flushes at six-wide dispatch
+``+test=flush``                 flushes against D0, D1, S, R and I in every queue, for both
+                                wrap bits of the flush index, younger and not, with equal
+                                and unequal wrap bits; four queues filled to every entry and
+                                flushed in each of those cases; flushes against pending
+                                multiply and divide broadcasts, a full reorder buffer flushed
+                                from the last retired index, 110 flushes at six-wide dispatch
 ``+test=core_reset``            core reset alone in mid-traffic, the sender released -1, 0,
                                 +1 and +3 cycles from the block, dispatch in the first
                                 cycle that credits allow
@@ -93,10 +96,6 @@ unknown control output after reset on the RTL or the synthesized netlist.
 3. Known weaknesses
 ===================
 
-- A mutant of the last draw (the wrap-bit term of the younger-than compare
-  stuck at 1 in queue 5) was not caught: no flush in the runs meets a
-  queue 5 entry whose decision depends on it. A flush test over every queue
-  with equal and unequal wrap bits would catch it.
 - Three mutants of the last draws were not caught and are not proved
   equivalent by the sign-off command. A divide tag bit inverted in the first
   stage of the divider pipeline flips back before it is used 18 cycles later,
