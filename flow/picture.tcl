@@ -20,17 +20,21 @@ set die_y1 [expr {[$die yMax] / double($dbu)}]
 set strip_height [expr {($die_y1 - 2 * $core_margin) / [llength $strips]}]
 
 # The viewer draws only from inside its own event loop, so the drawing
-# commands go to gui::show as one script. Cells, the SRAMs and the signal
-# wires on M7 show. The supply nets, the M8 and M9 mesh, fill cells and the
-# lower layers are left out, so that the cells show between the wires.
+# commands go to gui::show as one script. Cells, the SRAMs and the clock
+# tree's wires on M2 to M7 show. Every other net fills M5 to M7 too densely
+# to leave the cells visible, and the supply nets, fill cells and the M8 and
+# M9 mesh are left out.
 set view {
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M7" visible true
+    foreach layer {M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
 }
 for {set index 1} {$index < [llength $strips]} {incr index} {
     set y [expr {$core_margin + $index * $strip_height}]
