@@ -100,7 +100,7 @@ signoff:
 	$(MAKE) equiv
 	status=0; \
 	$(SIGNOFF_RUN) --out build/signoff/$(SIGNOFF_TOP) || status=1; \
-	$(MAKE) -k checks ir-maps check-scan || status=1; \
+	$(MAKE) -k checks ir-maps netlist-checks || status=1; \
 	exit $$status
 
 # Shift through every chain of the final layout netlist
