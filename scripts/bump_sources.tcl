@@ -4,14 +4,12 @@
 # -----------------------------------------------------------------------------
 # Usage: tclsh scripts/bump_sources.tcl PLACED.def > sources.toml
 #
-# The bump array and the M9 strap width come from the grid settings, so the
-# feed points follow the grid the flow built. Each bump becomes feed points
+# The bump array comes from the grid settings. Each bump becomes feed points
 # on the M9 straps of its own net under its pad, spaced one strap width
 # apart so that their squares tile the straps. A bump with no strap of its
 # net under its pad is an error, because the ir check would then be fed from
 # fewer bumps than the package has.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings pdn.tcl]
-set point_step   [dict get $m9_strap width]
 set strap_layer  M9
 
 if {[llength $argv] != 1} {
@@ -67,10 +65,11 @@ if {[llength $straps] == 0} {
 lassign [lmap value $die { expr {double($value) / $units} }] die_x0 die_y0 die_x1 die_y1
 set half [expr {$pad_size / 2.0}]
 
-# Points spaced point_step apart along the part of the strap under the pad
-proc strap_points {strap units cx cy half step} {
+# Points one strap width apart along the part of the strap under the pad
+proc strap_points {strap units cx cy half} {
     lassign $strap net width x0 y0 x1 y1
     lassign [lmap value [list $width $x0 $y0 $x1 $y1] { expr {double($value) / $units} }] width x0 y0 x1 y1
+    set step $width
     set points {}
     if {$x0 == $x1} {
         if {abs($x0 - $cx) > $half} { return {} }
@@ -101,7 +100,7 @@ for {set i 0} {$die_x0 + $bump_first_x + $i * $bump_pitch <= $die_x1} {incr i} {
         set points {}
         foreach strap $straps {
             if {[lindex $strap 0] ne $rail} continue
-            lappend points {*}[strap_points $strap $units $cx $cy $half $point_step]
+            lappend points {*}[strap_points $strap $units $cx $cy $half]
         }
         if {[llength $points] == 0} {
             lappend errors [format "%s bump at (%.1f, %.1f) um has no %s strap of its net under its pad" $rail $cx $cy $strap_layer]
