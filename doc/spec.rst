@@ -636,20 +636,26 @@ at the typical corner. The block is flat, so the whole limit belongs to its
 own grid from the bumps to the cells. The level above adds its own drop
 from the package to the bumps.
 
-The worst drop of run r07's grid was split into its parts by solving the
-grid again with the layers above a given level made ideal, top down. The
-drop left at each step is that of the layers below it. The split is for the
-worst point, the VDD pins of the mirrored SRAM of ALU3.
+The worst VDD drop was split into its parts by solving the grid again
+with the sign-off's powers and resistances and the layers above a given
+level made ideal, top down. The drop left at each step is that of the
+layers below it. The split is for the worst point of each grid, the VDD
+pins of a mirrored SRAM (ALU3 in r07, ALU0 in r09), with the bumps of each
+run.
 
-======================================================  ============  ==========
-Part of the path from the bump to the cell              r07 grid mV   Budget mV
-======================================================  ============  ==========
-bump feed points, M9 and M8 mesh, V8                    42.4          6
-M7 to M5 straps, V5 to V7                               11.7          5
-V2 to V4 stacks and the SRAM pin vias                   3.6           2.5
-M2 followpins, V1, M1 rails and cell pins               3.6           3.3
-total                                                   61.3          16.8
-======================================================  ============  ==========
+======================================================  ==========  ==========  ==========
+Part of the path from the bump to the cell              r07 mV      Budget mV   r09 mV
+======================================================  ==========  ==========  ==========
+bump feed points, M9 and M8 mesh, V8                    42.4        6           12.9
+M7 to M5 straps, V5 to V7                               11.7        5           1.9
+V2 to V4 stacks and the SRAM pin vias                   3.6         2.5         1.2
+M2 followpins, V1, M1 rails and cell pins               3.6         3.3         3.6
+total                                                   61.3        16.8        19.5
+======================================================  ==========  ==========  ==========
+
+The mesh stays over its share because two thirds of the current is drawn
+in the SRAM column, 12 um wide, whose nearest bumps of one rail stand
+100 um apart along it.
 
 The mesh needs about seven times less resistance. M8 and M9 have a sheet
 resistance of 0.401 ohm a square in the sign-off's model, and 1.6 um straps

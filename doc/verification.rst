@@ -69,18 +69,16 @@ of a flushed load after the flush cycle.
 ==========
 
 The sign-off command ran the bench, coverage, mutants and the gate-level
-runs on the frozen RTL and its layout in run r05. The table gives its
+runs on the frozen RTL and the layout of run r11. The table gives its
 results.
 
 ===========================  ========================================================
 check                        result
 ===========================  ========================================================
 bench                        16 of 16 items passed, every run BENCH PASS
-coverage                     passed (90% of lines and branches needed); an
-                             earlier run on the RTL before the flush change
-                             covered 560 of 560 lines and 186 of 186 branches
-mutants                      passed over all modules and in control logic;
-                             survivors listed below
+coverage                     passed (90% of lines and branches needed)
+mutants                      passed: 29 of 30 mutants caught over all modules and
+                             19 of 20 in control logic; survivors listed below
 gatesim                      24 of 24 items passed: every run on the synthesized
                              and the final netlist, from three random starts and
                              from all ones, including BIST of the 16 macros and
@@ -89,18 +87,39 @@ workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 134,
                              ``virus_end_ns`` 190
 ===========================  ========================================================
 
-The project's own checks on the layout of r08: the shift through all 16
-chains passed, and the four-state run from an unknown state found no
-unknown control output after reset on the RTL or the synthesized netlist.
+The project's own checks ran on the routed netlist of r11
+(``make netlist-checks``), in the four-state simulator. The results are
+below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+BIST, fault injected         3 marches accepted, 10 starts refused; all 16 macros
+                             written and read over 32 of 32 words, done; only the
+                             faulty macro (``u_queue3.u_payload_hi``) fails
+BIST, no fault               all 16 macros done, none fails
+workload                     ``uops_per_cycle`` 6.0, virus window 135 to 191 ns
+scan shift                   16 chains of 750 and 751 flops, 0 errors
+four-state run               707 core and 58 APB cycles, 144 issues, no control
+                             output unknown after either reset
+===========================  ========================================================
+
+The four-state simulator places the virus window one cycle later than
+Verilator (135 to 191 ns against 134 to 190 ns) on the RTL and the netlist
+alike. Each of these checks was seen to fail on a broken copy of the
+netlist (``NETLIST_BREAK=1``: one SRAM's write enable tied low, two scan
+inputs swapped, one valid input left unknown), on a missing file and on a
+time-out.
 
 3. Known weaknesses
 ===================
 
 - Three mutants of the last draws were not caught and are not proved
-  equivalent by the sign-off command. A divide tag bit inverted in the first
-  stage of the divider pipeline flips back before it is used 18 cycles later,
-  and an SRAM read enable stuck at 1 outside BIST reaches no output, so both
-  change no port; this rests on reasoning only. A counter snapshot that keeps
+  equivalent by the sign-off command, two of them in the draw of r11. A
+  divide tag bit inverted in the first stage of the divider pipeline flips
+  back before it is used 18 cycles later, and an SRAM read enable stuck at 1
+  outside BIST reaches no output, so both change no port; this rests on
+  reasoning only. A counter snapshot that keeps
   following the count while the acknowledge is high returns a value within
   the range the specification allows, but breaks the crossing rule that the
   snapshot is held while it crosses; no function test can see it.

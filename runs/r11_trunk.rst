@@ -1,0 +1,52 @@
+.. ----------------------------------------------------------------------------
+.. r11_trunk.rst  Three trunk buffers, whole sign-off of the final layout
+.. ----------------------------------------------------------------------------
+
+=========================================================
+r11: three trunk buffers, whole sign-off of the layout
+=========================================================
+
+Run r11 is the flow of commit d9d838d: the grid of r09, the clock tree and
+flush changes of r10, and a clock trunk of three buffers instead of four.
+Its layout is the final one. A clean checkout of a later commit (83524c8)
+rebuilt it from synthesis with the same six threads, and every stage's
+figures came out equal.
+
+Clock tree
+==========
+
+r10's tree came out about 22 ps later than on r08's grid and left 1,978
+clock pins past 380 ps. One trunk stage less took the whole tree back into
+the window. The project's clock window check on the routed, extracted
+layout at SS, without derates:
+
+.. code-block:: text
+
+   clock pins (ps)         count earliest   latest   spread     mean
+   registers               11899    342.0    368.9     26.9    355.2
+   SRAM clock pins            32    352.4    373.1     20.7    361.6
+   all                     11931    342.0    373.1     31.1    355.2
+   pclk registers            111    118.8    125.8      7.0    122.6
+   clk: insertion 373.1 ps (limit 380), skew 31.1 ps (limit 60)
+   clock window: PASS
+
+Flow figures
+============
+
+=============  ===========  ===========  =========  ==========
+Stage          WNS ps       TNS ps       Hold ps    Violations
+=============  ===========  ===========  =========  ==========
+placement      -10.3        -55.0        +24.3      12
+clock tree     -39.5        n/a          +10.0      n/a
+route          -4.7         -8.6         +5.9       n/a
+ECO            +1.5         0.0          +10.8      0
+shift ECO      +775.6       0.0          +11.7      0
+=============  ===========  ===========  =========  ==========
+
+The router left no DRC marker and global routing no overflow (40 gcell
+edges above the adjusted capacity, all with free tracks). The M7 pairs over
+the SRAM column and the issue channel moved wires from M7 to M5 there: M7
+use in the issue channel fell from 22.2% (r08) to 14.5% and M5 use rose from
+34.3% to 40.4%. The wakeup loop's worst paths (``loop.txt``) gained, from
+6.5 to 28.4 ps in r08 to 42.4 to 62.4 ps. The SLVT share is 25.8% and the
+routed utilization 62.7%.
