@@ -122,8 +122,8 @@ S4    Dispatch could not mark a source    high      Two source-valid bits for ea
       source could wait forever on a                absent source is ready.           sources)
       stale tag.
 S5    The IR model put each rail on its   high      One 50 um array with VDD and VSS  IR run of the whole sign-off
-      own 50 um grid of bumps, twice the            alternating in a checkerboard.    fed from those bumps (run r07)
-      bump count of one 50 um array, so
+      own 50 um grid of bumps, twice the            alternating in a checkerboard,    fed from those bumps (runs r07
+      bump count of one 50 um array, so             centred on the die (15 sites).    and r11)
       the computed drop was too low. On
       this die that is eight bumps a
       rail instead of four.

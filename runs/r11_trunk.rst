@@ -48,5 +48,24 @@ edges above the adjusted capacity, all with free tracks). The M7 pairs over
 the SRAM column and the issue channel moved wires from M7 to M5 there: M7
 use in the issue channel fell from 22.2% (r08) to 14.5% and M5 use rose from
 34.3% to 40.4%. The wakeup loop's worst paths (``loop.txt``) gained, from
-6.5 to 28.4 ps in r08 to 42.4 to 62.4 ps. The SLVT share is 25.8% and the
-routed utilization 62.7%.
+6.5 to 28.4 ps in r08 to 42.4 to 62.4 ps. The SLVT share is 25.9% and the
+routed utilization 62.6% (utilization check).
+
+IR drop
+=======
+
+The whole sign-off run of this layout read 2.80% (19.6 mV) on VDD and 3.11%
+(21.8 mV) on VSS, both at mirrored SRAMs. The worst drop in each region of
+the floorplan, in mV, shows that the drop follows the SRAM column's current
+and not the comparators or the clock buffers of the entry array:
+
+=========  ==========  ==========  ==========  ==========
+Rail       dispatch    entry       SRAM        issue
+=========  ==========  ==========  ==========  ==========
+VDD        5.1         13.8        19.6        15.8
+VSS        4.7         14.7        21.8        19.7
+=========  ==========  ==========  ==========  ==========
+
+So the comparator and clock buffer clusters were not spread or padded. The
+entry array stays under the 16.8 mV limit, and the issue channel's worst
+cells stand beside the SRAMs.
