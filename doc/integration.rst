@@ -184,9 +184,18 @@ on the macro's west edge on M4, supply bars on M4 across the macro.
 The block is not signed off. The open items are listed in
 ``signoff/pending`` and in the README, with their figures.
 
-- Static IR drop of run r09 is 2.79% (VDD) and 3.21% (VSS) against 2.4%.
-  The sign-off counts each SRAM at 7.55 mW (6.35 mW from the macro's
-  Liberty and the specification's 1.2 mW added); at 1.2 mW for each SRAM the
-  same grid reads 1.20% and 1.26%.
+- Static IR drop of run r11 is 2.80% (VDD) and 3.11% (VSS) against 2.4%,
+  at the mirrored SRAMs. The sign-off counts each SRAM at 7.55 mW (6.35 mW
+  from the macro's Liberty and the specification's 1.2 mW added); at 1.2 mW
+  for each SRAM the same grid reads 1.20% and 1.26% (run r09).
+- Setup at SS is met by 2.6 ps, on the flush input. Another placement of
+  the same design moves that figure by up to about 25 ps.
+- The pins of ``clk`` and ``rst_n`` are centred on the south edge of the
+  die, so half of each pin shape (0.12 um) lies outside it. The core's
+  wires must reach them from the south.
+- The constraints source the sign-off command's helper for the mean clock
+  arrival (section 1).
 - The timing models and every figure that involves the SRAMs rest on the
   macro's typical view.
+- The SRAMs' write clocks run in every cycle, also in queues that write
+  nothing; the specification's power virus writes six of the eight queues.
