@@ -537,14 +537,14 @@ distributed from there by a balanced tree. The insertion delay target of
 macro clock pin sees its clock between 320 and 380 ps after the ``clk`` port
 at SS. The stages of run r11 at SS, without derates, are listed below.
 
-================================================  ==========
-Stage at SS                                       ps
-================================================  ==========
-``clk`` port and its buffer                       about 45
-trunk of three buffers to the root (about 150 um) about 100
-tree below the root, clock gates included         about 210
-clock pin arrival, registers and SRAMs            342.0 to 373.1
-================================================  ==========
+==================================================  ==============
+Stage at SS                                         ps
+==================================================  ==============
+``clk`` port and its buffer                         about 45
+trunk of three buffers to the root (about 150 um)   about 100
+tree below the root, clock gates included           about 210
+clock pin arrival, registers and SRAMs              342.0 to 373.1
+==================================================  ==============
 
 Each SRAM has a buffer of its own beside its two clock pins, which load as
 much as 50 flops. The buffer is placed before the tree is built, so the tree
@@ -612,14 +612,14 @@ column 6 um inside the east edge, beside that column, with at least 82% of
 every pad on the die. Four origins were compared on the same grid with the
 same powers (run r09), and the centred one gave the lowest drop.
 
-==========================  ======================  ===========  ===========
-Origin of the first site    Sites on the die        VDD drop     VSS drop
-==========================  ======================  ===========  ===========
-(6.43, 12.86), centred      15, 3 columns           2.93%        3.26%
-(12.5, 12.5)                15, east column on edge 3.15%        n/a
-(44.7, 12.86)               10, 2 columns           3.48%        2.96%
-(31.43, 12.86)              10, 2 columns           3.97%        n/a
-==========================  ======================  ===========  ===========
+==========================  ==========================  ===========  ===========
+Origin of the first site    Sites on the die            VDD drop     VSS drop
+==========================  ==========================  ===========  ===========
+(6.43, 12.86), centred      15, 3 columns               2.93%        3.26%
+(12.5, 12.5)                15, a column on the edge    3.15%        n/a
+(44.7, 12.86)               10, 2 columns               3.48%        2.96%
+(31.43, 12.86)              10, 2 columns               3.97%        n/a
+==========================  ==========================  ===========  ===========
 
 Each bump is modelled as source points on the M9 straps of its own rail
 under a pad of 20 by 20 um centred on the site, spaced one strap width

@@ -2,9 +2,9 @@
 .. r12_ir_before.rst  IR drop of the r07 grid from the centred bump array
 .. ----------------------------------------------------------------------------
 
-===========================================================
+============================================================
 r12: IR drop of the r07 grid fed from the centred bump array
-===========================================================
+============================================================
 
 The maps from before and after the grid changes must be fed from the same
 bump model. Run r12 is the sign-off command's power and IR checks
