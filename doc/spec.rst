@@ -795,7 +795,7 @@ Port              Kind        Delay (ps)  Inside (ps)   Path inside
 The flush input has the least room. Of its 397 ps inside the block, the
 5% derates take about 35 ps, because the input delay counts from the mean
 arrival taken late and the younger-than flops capture on the early arrival.
-In run r11 the remainder went to about 180 ps of buffering from the south
-pins up the spine to the strips and about 160 ps of compare over five levels,
-all of it in SLVT. A buffered trunk designed up the spine, with one branch a
+In run r11 the worst path took 156 ps of buffering from the south pins up
+the spine to the strip and 151 ps of compare over five levels, all of it in
+SLVT, and met setup by 2.6 ps. A buffered trunk designed up the spine, with one branch a
 strip, was tried and was no faster than the repair's own tree.
