@@ -12,8 +12,9 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard
 cell area in um2, without the 16 SRAMs (1,634 um2). A record of each run is in
 this folder under the run's name. For routed runs the area is that of the
 cells and taps, from the utilization check, and the hold figure of a shift
-ECO row is the shift-mode hold after that round. The r08 row gives the
-sign-off's slack, not the flow's.
+ECO row is the shift-mode hold after that round. The rows of r08, r09 and
+r11 give the sign-off's slack, not the flow's, and their area is the
+sign-off's cell area.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -27,4 +28,7 @@ r05     84a951a      ECO           -7.7      -0.019     +11.0     0         0   
 r06     1d02fff      shift ECO     -4.5      -0.013     +12.3     0         0      n/a
 r07     5cb531f      shift ECO     -17.8     -0.348     +12.3     0         0      13,759
 r08     fdac07c      shift ECO     -23.1     -0.529     +9.7      0         0      n/a
+r09     1580ee8      sign-off      -12.1     -0.149     +11.0     0         0      13,643
+r10     7899957      ECO           +5.7      0.0        +11.0     0         0      n/a
+r11     d9d838d      sign-off      +2.6      0.0        +11.0     0         0      13,732
 ======  ===========  ============  ========  =========  ========  ========  =====  ========

@@ -69,3 +69,32 @@ VSS        4.7         14.7        21.8        19.7
 So the comparator and clock buffer clusters were not spread or padded. The
 entry array stays under the 16.8 mV limit, and the issue channel's worst
 cells stand beside the SRAMs.
+
+Sign-off
+========
+
+The whole sign-off run on this layout ended SIGNOFF FAIL: 26 checks
+passed, slack failed and IR drop and the figure record were open. Slack
+failed only because the pending list still held the setup row of r08,
+under which nothing failed any more. The row was then removed, and run r13
+judged the same layout again with ``--record``.
+
+.. code-block:: text
+
+   FAIL  slack   36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+              phlox_iq:slack:setup/func/SS: remove the row
+   OPEN  ir      fail drop/VDD: 2.8021 % (at most 2.4), 19.6 mV at
+                 u_queue0.u_payload_hi.u_macro (97.734, 76.656)
+                 fail drop/VSS: 3.11 % (at most 2.4), 21.8 mV at
+                 u_queue5.u_payload_hi.u_macro (97.734, 20.016)
+   figures: power_mw=176.84 setup_slack_ns=0.002642 hold_slack_ns=0.010962
+            clock_latency_ns=0.354 clock_skew_ns=0.0280 cell_area_um2=13732
+
+Setup at SS meets by 2.6 ps, on ``flush_rob[2]`` to
+``u_queue4.younger[16]``: 156 ps of buffering up the spine and 151 ps of
+compare, all SLVT. Hold is +11.0 ps at FF. The mutation check caught 29 of
+30 mutants and 19 of 20 in control logic, with the queue 5 wrap-bit mutant
+now caught by the flush run. The early sign-off on the placed layout, the
+equivalence proofs of ``make equiv`` on this layout and the final-netlist
+checks all passed.
