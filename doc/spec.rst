@@ -748,6 +748,8 @@ The loop therefore closes only in SLVT, with about 70 ps to spare. If it
 misses, the floorplan and the loop's structure are reworked, not the period or
 the entry count. The first placed run reports the ready-to-ready paths from
 ALU0 and ALU4 to AGU0 and AGU2, which are the longest crossings of the spine.
+In run r11 the worst of those paths met with 42 to 62 ps to spare after
+the ECO round, in the flow's own extraction.
 
 SLVT share
 ----------
