@@ -12,9 +12,11 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard
 cell area in um2, without the 16 SRAMs (1,634 um2). A record of each run is in
 this folder under the run's name. For routed runs the area is that of the
 cells and taps, from the utilization check, and the hold figure of a shift
-ECO row is the shift-mode hold after that round. The rows of r08, r09 and
-r11 give the sign-off's slack, not the flow's, and their area is the
-sign-off's cell area.
+ECO row is the shift-mode hold after that round. The rows of r08, r09, r11
+and r13 give the sign-off's slack, not the flow's, and their area is the
+sign-off's cell area. Run r12 judged r07's layout on power and IR drop alone,
+and r13 judged r11's layout again with ``--record``, which wrote
+``runs/signoff.csv``.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -31,4 +33,6 @@ r08     fdac07c      shift ECO     -23.1     -0.529     +9.7      0         0   
 r09     1580ee8      sign-off      -12.1     -0.149     +11.0     0         0      13,643
 r10     7899957      ECO           +5.7      0.0        +11.0     0         0      n/a
 r11     d9d838d      sign-off      +2.6      0.0        +11.0     0         0      13,732
+r12     5cb531f      IR only       n/a       n/a        n/a       n/a       n/a    n/a
+r13     d9d838d      sign-off      +2.6      0.0        +11.0     0         0      13,732
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
