@@ -27,6 +27,14 @@ PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # =============================================================================
+# Grid analysis: OpenROAD's drop solver, from a DEF
+# =============================================================================
+# laypnr's own solver read 22.3 mV on VDD of r11's layout where the sign-off
+# read 16.8 mV with the same powers, resistances and feed points; OpenROAD's
+# read 16.82 mV, so it stands in for this step.
+GRID_RUN       = openroad -no_splash -threads 2 -exit
+
+# =============================================================================
 # Simulation: poppy runs the project's four-state simulations
 # =============================================================================
 SIM_TOOL       = poppy
