@@ -2,7 +2,10 @@
 # -----------------------------------------------------------------------------
 # bump_sources.tcl  Supply bump feed points for the sign-off configuration
 # -----------------------------------------------------------------------------
-# Usage: tclsh scripts/bump_sources.tcl PLACED.def > sources.toml
+# Usage: tclsh scripts/bump_sources.tcl PLACED.def [FIRST_X FIRST_Y] > sources.toml
+#
+# FIRST_X and FIRST_Y move the array's first site for grid studies; the
+# sign-off's sources use the origin of the grid settings.
 #
 # The bump array comes from the grid settings. Each bump becomes feed points
 # on the M9 straps of its own net under its pad, spaced one strap width
@@ -12,11 +15,18 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings pdn.tcl]
 set strap_layer  M9
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh scripts/bump_sources.tcl PLACED.def"
+if {[llength $argv] != 1 && [llength $argv] != 3} {
+    puts stderr "usage: tclsh scripts/bump_sources.tcl PLACED.def \[FIRST_X FIRST_Y\]"
     exit 2
 }
 set def_file [lindex $argv 0]
+if {[llength $argv] == 3} {
+    lassign [lrange $argv 1 2] bump_first_x bump_first_y
+    if {![string is double -strict $bump_first_x] || ![string is double -strict $bump_first_y]} {
+        puts stderr "bump_sources: the first site must be two numbers in um"
+        exit 2
+    }
+}
 
 # =============================================================================
 # Read the DEF
