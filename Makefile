@@ -215,9 +215,14 @@ $(H)/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The mode constraints are read on the final database and the hand-off
+# parasitics, and written with their port references resolved.
+$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
+		$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN).$(corner).spef)
+	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_MODE=$* \
+	$(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/log_$*_sdc.txt 2>&1 \
+	|| { tail -40 $(@D)/log_$*_sdc.txt; exit 1; }
+	@grep '^handoff_sdc:' $(@D)/log_$*_sdc.txt
 
 $(H)/scan_chains.txt: $(B)/stitch/scan_chains.txt
 	@mkdir -p $(@D)

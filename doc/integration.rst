@@ -44,9 +44,19 @@ dynamic power: the netlist and SPEF serve for that. The SRAM has a typical
 view only, which every model uses with its arcs derated by 10%, so every
 figure of the models is an estimate, as each model's comment states.
 
-The constraints count port delays from the mean clock arrival by a helper
-of the sign-off command (``/opt/signoff/sdc.tcl``), which the reading tool
-must be able to source.
+The two constraint files are generated from the mode constraints of the
+repository, which are read on the final database with the parasitics of all
+three corners and written back as plain SDC commands. A port delay counts
+from the mean clock arrival at the registers, so every delay in these files
+names as its ``-reference_pin`` the clock pin of the register of its clock
+nearest that mean at all three corners. The header of each file names these
+pins.
+``make check-handoff-sdc`` reads each file alone on the hand-off netlist and
+SPEF and compares it with the mode constraints read on the same views. The
+clocks, the arrival at every input, the required time at every output and
+the worst setup and hold slack of each port group must agree within 0.1 ps
+at each corner, the commands held must be the same, and reading the file
+must give no warning.
 
 2. Outline, pins and supplies
 =============================
@@ -193,8 +203,6 @@ The block is not signed off. The open items are listed in
 - The pins of ``clk`` and ``rst_n`` are centred on the south edge of the
   die, so half of each pin shape (0.12 um) lies outside it. The core's
   wires must reach them from the south.
-- The constraints source the sign-off command's helper for the mean clock
-  arrival (section 1).
 - The timing models and every figure that involves the SRAMs rest on the
   macro's typical view.
 - The SRAMs' write clocks run in every cycle, also in queues that write

@@ -12,8 +12,10 @@ CHECK_CTS     = build/flow/cts/phlox_iq.def
 CHECK_PLACE   = build/flow/place/phlox_iq.def
 CHECK_NETLIST = build/flow/synth/phlox_iq.v
 IR_LABEL     ?=
+CHECK_HANDOFF = build/handoff
 
-.PHONY: checks check-clocks check-slvt check-util util-report ir-maps check-xprop
+.PHONY: checks check-clocks check-slvt check-util util-report ir-maps check-xprop \
+	check-handoff check-handoff-sdc check-handoff-lef
 
 # =============================================================================
 # Clock arrival window at SS
@@ -60,6 +62,23 @@ check-xprop:
 	fi
 
 # =============================================================================
+# Hand-off constraints and abstract
+# =============================================================================
+# HANDOFF_SDC_BREAK=drop, source or unmatched, and HANDOFF_LEF_BREAK=outside,
+# give the checks their bad inputs.
+HANDOFF_SDC_BREAK ?=
+HANDOFF_LEF_BREAK ?=
+
+check-handoff-sdc:
+	PNR_RUN='$(PNR_RUN)' tclsh tests/handoff_sdc/handoff_sdc.tcl -handoff $(CHECK_HANDOFF) \
+		-work $(CHECKS_OUT)/handoff_sdc $(if $(HANDOFF_SDC_BREAK),-break $(HANDOFF_SDC_BREAK))
+
+check-handoff-lef:
+	tclsh tests/handoff_lef/handoff_lef.tcl -lef $(CHECK_HANDOFF)/phlox_iq.lef $(if $(HANDOFF_LEF_BREAK),-break $(HANDOFF_LEF_BREAK))
+
+check-handoff: check-handoff-lef check-handoff-sdc
+
+# =============================================================================
 # All that applies to what is built
 # =============================================================================
 CHECKS_BUILT  = check-xprop
@@ -67,5 +86,7 @@ CHECKS_BUILT += $(if $(wildcard $(CHECK_NETLIST) $(CHECK_PLACE) $(CHECK_CTS) $(C
 CHECKS_BUILT += $(if $(wildcard $(CHECK_CTS) $(CHECK_ROUTE) $(CHECK_FINAL)),check-clocks)
 CHECKS_BUILT += $(if $(wildcard $(CHECK_ROUTE) $(CHECK_FINAL)),check-util,$(if $(wildcard $(CHECK_PLACE)),util-report))
 CHECKS_BUILT += $(if $(wildcard build/signoff*/ir/VDD.voltage.csv build/signoff*/*/ir/VDD.voltage.csv),ir-maps)
+CHECKS_BUILT += $(if $(wildcard $(CHECK_HANDOFF)/phlox_iq.lef),check-handoff-lef)
+CHECKS_BUILT += $(if $(wildcard $(CHECK_HANDOFF)/func.sdc $(CHECK_HANDOFF)/shift.sdc),check-handoff-sdc)
 
 checks: $(CHECKS_BUILT)

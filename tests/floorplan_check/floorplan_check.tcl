@@ -5,7 +5,8 @@
 # Under tclsh the script checks its inputs and runs itself in openroad, which
 # passes no arguments to a script, so the options travel in the environment.
 # With -inject pin one issue pin is moved to the west edge after the DEF is
-# read, and the check must then fail.
+# read, and with -inject outside half across the east edge; the check must
+# then fail.
 
 # =============================================================================
 # Targets
@@ -197,6 +198,22 @@ if { $::env(FLOORPLAN_CHECK_INJECT) eq "pin" } {
       break
     }
   }
+} elseif { $::env(FLOORPLAN_CHECK_INJECT) eq "outside" } {
+  foreach bterm [$block getBTerms] {
+    if { [string match iss_* [$bterm getName]] } {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set shift [expr { ([$box xMax] - [$box xMin]) / 2 + [$die xMax] - [$box xMax] }]
+          set layer [$box getTechLayer]
+          set moved [list [expr { [$box xMin] + $shift }] [$box yMin] [expr { [$box xMax] + $shift }] [$box yMax]]
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $layer {*}$moved
+        }
+      }
+      puts "floorplan check: [$bterm getName] moved half across the east edge"
+      break
+    }
+  }
 } elseif { $::env(FLOORPLAN_CHECK_INJECT) ne "" } {
   error "unknown injection $::env(FLOORPLAN_CHECK_INJECT)"
 }
@@ -317,6 +334,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 report [expr { [llength $wrong] == 0 }] "pin sides" "$pin_count pins, [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# =============================================================================
+# Pin shapes inside the die
+# =============================================================================
+set outside {}
+set shape_count 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr shape_count
+      if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+        lappend outside [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$bterm getName] [[$box getTechLayer] getName] \
+                           [microns $block [$box xMin]] [microns $block [$box yMin]] \
+                           [microns $block [$box xMax]] [microns $block [$box yMax]]]
+      }
+    }
+  }
+}
+foreach shape $outside {
+  puts "floorplan check: pin shape outside the die: $shape um"
+}
+report [expr { $shape_count > 0 && [llength $outside] == 0 }] "pin shapes" \
+  "$shape_count shapes, [llength $outside] not wholly inside the die [join [lmap shape [lrange $outside 0 4] { lindex $shape 0 }] { }]"
 
 # =============================================================================
 # Macro orientation
