@@ -20,16 +20,24 @@ source flow/flush.tcl
 # =============================================================================
 # SRAM clock buffers
 # =============================================================================
-# Each SRAM gets a buffer of its own beside its clock pins before the tree is
-# built. The buffer is kept, so the tree takes its input for a sink, counts
-# the delay behind it and feeds it from a tap of its own level.
+# Each SRAM gets a buffer of its own beside its read clock pin before the tree
+# is built. The buffer is kept, so the tree takes its input for a sink, counts
+# the delay behind it and feeds it from a tap of its own level. The write
+# clock comes from the SRAM's own clock gate, whose clock input the tree
+# balances with the registers like every other gate.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach name {rclk wclk} {
-        set iterm [$inst findITerm $name]
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
-            error "[$inst getName]/$name is not on clk"
-        }
+    set read_net [[$inst findITerm rclk] getNet]
+    if {$read_net eq "NULL" || [$read_net getName] ne "clk"} {
+        error "[$inst getName]/rclk is not on clk"
+    }
+    set gate ""
+    foreach iterm [[[$inst findITerm wclk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] \
+            || [[[$gate findITerm CLK] getNet] getName] ne "clk"} {
+        error "[$inst getName]/wclk does not come from a clock gate on clk"
     }
     set pin_box [[$inst findITerm rclk] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -39,8 +47,7 @@ foreach inst [$block getInsts] {
     } else {
         set x [expr {[$macro_box xMin] / double($dbu) - 2.5}]
     }
-    set pins [list [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]]
-    set_dont_touch [insert_buffer -load_pins $pins -buffer_cell $sram_buffer \
+    set_dont_touch [insert_buffer -load_pins [get_pins [$inst getName]/rclk] -buffer_cell $sram_buffer \
         -location [list $x $pin_y] -buffer_name sram_clock -net_name sram_clock_net]
 }
 
