@@ -25,8 +25,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # =============================================================================
 # Each strip holds its queue's two macros back to back: the low half faces
 # west (R0, pins on its west edge) and the high half is mirrored to face east
-# (MY). Strips pair up across their common boundary, where the two pairs abut,
-# so the rows between pairs stay whole.
+# (MY). Each pair is centred on its own strip, so the 16 macros, which draw
+# two thirds of the power, are spread evenly along the column. Clusters of
+# four draw the same current through a shorter length of the grid, and read
+# more static drop.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set strip_height [expr {$core_height / [llength $strips]}]
@@ -50,15 +52,10 @@ set sram_x [expr {$core_margin + $core_width - $issue_width - 2 * $macro_width}]
 set sram_x [expr {round($sram_x / $site_width) * $site_width}]
 
 foreach queue $strips {
-    set index    [lsearch $strips $queue]
-    set boundary [expr {$core_margin + (2 * ($index / 2) + 1) * $strip_height}]
+    set index  [lsearch $strips $queue]
+    set centre [expr {$core_margin + ($index + 0.5) * $strip_height}]
     # Pins sit on the M4 tracks when the macro's edge is on the track pitch.
-    set boundary [expr {round($boundary / $m4_pitch) * $m4_pitch}]
-    if {$index % 2 == 0} {
-        set y [expr {$boundary - $macro_height}]
-    } else {
-        set y $boundary
-    }
+    set y [expr {round(($centre - $macro_height / 2) / $m4_pitch) * $m4_pitch}]
     place_macro -macro_name [[dict get $macros $queue lo] getName] \
         -location [list $sram_x $y] -orientation R0 -exact
     place_macro -macro_name [[dict get $macros $queue hi] getName] \
@@ -109,10 +106,14 @@ proc on_track {layer x} {
     return [expr {double($best) / $dbu}]
 }
 
-place_pin -pin_name clk   -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 2.0] 0] \
-    -pin_size {0.024 0.24}
-place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 3.0] 0] \
-    -pin_size {0.024 0.24}
+# A pin's location is its centre, so both stand half their length above the
+# die's edge, inside it like every other pin.
+set corner_pin_size {0.024 0.24}
+set corner_pin_y    [expr {[lindex $corner_pin_size 1] / 2}]
+place_pin -pin_name clk   -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 2.0] $corner_pin_y] \
+    -pin_size $corner_pin_size
+place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [on_track $pin_layer_ver 3.0] $corner_pin_y] \
+    -pin_size $corner_pin_size
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.096
 
