@@ -49,15 +49,29 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
 add_straps core M5 $m5_strap [spine_offset $m5_strap]
+
+# A second M5 pair halfway between each two core pairs, so that no cell
+# draws its current along more than a quarter pitch of rail. The pair that
+# would fall in the spine band is left out.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set step    [dict get $m5_strap pitch]
+set pair    [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set first   [expr {[spine_offset $m5_strap] + $step / 2}]
+set skipped [expr {int(round(($spine_x - $pair / 2 - $first) / $step))}]
+set west    $m5_strap
+dict set west count $skipped
+add_straps core M5 $west $first
+set east    $m5_strap
+dict set east count [expr {int(floor(($core_x1 - $core_x0 - $first - $pair) / $step)) - $skipped}]
+add_straps core M5 $east [expr {$first + ($skipped + 1) * $step}]
 add_straps core M6 $m6_strap
 add_straps core M7 $m7_strap [spine_offset $m7_strap]
 
 # Column straps, placed from the SRAM macros found in the block
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
 set sram_west $core_x1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

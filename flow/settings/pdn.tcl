@@ -28,7 +28,7 @@ set rail_width    0.018
 set rail_pitch    0.54
 
 set m5_strap      {width 0.120 spacing 0.072 pitch 5.4}
-set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m6_strap      {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set m7_strap      {width 0.544 spacing 0.544 pitch 10.8}
 
 # Extra M7 pairs at a quarter of the core pitch from the west face of the
@@ -51,10 +51,11 @@ set m9_strap      {width 4.0 spacing 1.0 pitch 10.0 offset 0.5}
 # =============================================================================
 # Over each macro, from its own origin. M5 pairs every 1.6 um cross all
 # eleven M4 supply bars of each rail with about 200 V4 cuts a rail, against
-# about 40 with two pairs.
+# about 40 with two pairs. M6 and M7 are as dense as their rules allow over
+# the macro, since each SRAM draws 5.7 mW through an area of 6 by 17 um.
 set sram_m5       {width 0.408 spacing 0.392 pitch 1.600 offset 0.200}
-set sram_m6       {width 0.288 spacing 0.096 pitch 2.700 offset 0.513}
-set sram_m7       {width 0.544 spacing 0.544 pitch 3.040 offset 0.200}
+set sram_m6       {width 0.288 spacing 0.096 pitch 1.350 offset 0.513}
+set sram_m7       {width 0.544 spacing 0.544 pitch 2.200 offset 0.200}
 
 # =============================================================================
 # Via arrays
