@@ -95,11 +95,15 @@ gatesim:
 # From a clean checkout: the layout to GDS, the equivalence proofs, the whole
 # sign-off run, and the project's own checks, which go on after a failing
 # run so that every miss is seen. The target fails if any of them fails.
+# SIGNOFF_FLAGS=--release judges the release bars, or --record writes the
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) final
 	$(MAKE) equiv
 	status=0; \
-	$(SIGNOFF_RUN) --out build/signoff/$(SIGNOFF_TOP) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_TOP) || status=1; \
 	$(MAKE) -k checks ir-maps netlist-checks || status=1; \
 	exit $$status
 
