@@ -11,7 +11,7 @@
 
 IR_LAYOUT  ?= build/flow/final/phlox_iq.def
 IR_POWER   ?= build/signoff/phlox_iq/power/instances.tsv
-IR_DIR      = build/ir_analysis
+IR_DIR     ?= build/ir_analysis
 IR_PLATFORM = $(FLOW_HOME)/platforms/asap7/lef
 IR_LEFS     = $(IR_PLATFORM)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(IR_PLATFORM)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -26,12 +26,14 @@ IR_IDEAL_stacks = $(IR_IDEAL_straps) V2 V3 V4 M3 M4
 IR_MACRO_spec   = 1.2
 
 # Other first sites of the bump array, in um from the die origin
-IR_ORIGIN_edge  = 12.5 12.5
+IR_ORIGIN_north = 6.43 25.0
 IR_ORIGIN_east  = 44.7 12.86
 IR_ORIGIN_west  = 31.43 12.86
-IR_ORIGINS      = edge east west
+IR_ORIGINS      = north east west
 
 IR_CASES = base mesh straps stacks spec $(addprefix origin_,$(IR_ORIGINS))
+
+.SECONDARY: $(foreach case,$(IR_CASES),$(IR_DIR)/$(case)/sources.toml)
 
 $(IR_DIR)/%/sources.toml: $(IR_LAYOUT) scripts/bump_sources.tcl flow/settings/pdn.tcl
 	@mkdir -p $(@D)
@@ -46,7 +48,7 @@ $(IR_DIR)/%/VDD.result.txt $(IR_DIR)/%/VSS.result.txt: $(IR_DIR)/%/sources.toml 
 	done
 
 ir-analysis: $(foreach case,$(IR_CASES),$(IR_DIR)/$(case)/VSS.result.txt)
-	python3 scripts/ir_summary.py $(IR_DIR) \
+	python3 scripts/ir_summary.py $(IR_DIR) --layout $(IR_LAYOUT) --origins \
 	    $(foreach origin,$(IR_ORIGINS),origin_$(origin)='first site $(IR_ORIGIN_$(origin))') \
 	    > $(IR_DIR)/summary.txt || { cat $(IR_DIR)/summary.txt; exit 1; }
 	cat $(IR_DIR)/summary.txt

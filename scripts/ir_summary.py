@@ -21,6 +21,8 @@ RESULT = re.compile(r"^(VDD|VSS) ([\d.]+) mV ([\d.]+)% at (\S+) \(([-\d.]+), ([-
                     r"power ([\d.]+) mW, macros ([\d.]+) mW")
 CLOCK_CELL = re.compile(r"^(clkbuf|clk_root|clk_trunk|sram_clock)")
 SURROUNDING_UM = 5.0
+# The rows of hold buffers along the SRAMs' west face belong to the column.
+SRAM_FACE_UM = 2.5
 
 
 class AnalysisError(Exception):
@@ -113,11 +115,29 @@ def cases(root, names, title):
 # =============================================================================
 # Hot spots of the logic
 # =============================================================================
-def hot_spots(folder, label):
+def sram_west(def_path):
+    """West face of the SRAM column in um, from the macros' places in the DEF."""
+    units = None
+    faces = []
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            match = re.search(r"fakeregfile_32x46 \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                faces.append(float(match.group(1)) / units)
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+    if not faces:
+        raise AnalysisError(f"{def_path}: no SRAM macros placed")
+    return min(faces)
+
+
+def hot_spots(folder, label, sram_x0):
     rows = []
     for rail in RAILS:
         drops = read_drops(folder, rail)
-        sram_x0 = min(x for name, (drop, x, y) in drops.items() if name.endswith("u_macro"))
         cells = {name: value for name, value in drops.items()
                  if not name.endswith("u_macro") and not name.startswith(("FILLER", "TAP", "PHY_EDGE"))}
         grid = {}
@@ -138,8 +158,9 @@ def hot_spots(folder, label):
 
         groups = {
             "clock buffers": lambda name, x: CLOCK_CELL.match(name) is not None,
-            "entry array and select": lambda name, x: x < sram_x0 and CLOCK_CELL.match(name) is None,
-            "SRAM column and issue channel": lambda name, x: x >= sram_x0 and CLOCK_CELL.match(name) is None,
+            "entry array and select": lambda name, x: x < sram_x0 - SRAM_FACE_UM and CLOCK_CELL.match(name) is None,
+            "SRAM column, its faces and the issue channel":
+                lambda name, x: x >= sram_x0 - SRAM_FACE_UM and CLOCK_CELL.match(name) is None,
         }
         for group, member in groups.items():
             found = [(drop, name, x, y) for name, (drop, x, y) in cells.items() if member(name, x)]
@@ -157,10 +178,12 @@ def hot_spots(folder, label):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with one subfolder a case")
+    parser.add_argument("--layout", required=True, help="the solved layout's DEF")
     parser.add_argument("--origins", nargs="+", default=[], metavar="CASE=LABEL")
     arguments = parser.parse_args()
     root = arguments.folder
     try:
+        west = sram_west(arguments.layout)
         parts = [budget(root, [("base", "as built"),
                                ("mesh", "bump feed points, M8 and M9 mesh, V8"),
                                ("straps", "M5 to M7 straps, V5 to V7"),
@@ -169,8 +192,8 @@ def main():
                        "Drop at the sign-off's power and at the specification's SRAM power"),
                  cases(root, [tuple(item.split("=", 1)) for item in ["base=as built"] + arguments.origins],
                        "Bump array origins"),
-                 hot_spots(os.path.join(root, "base"), "sign-off power"),
-                 hot_spots(os.path.join(root, "spec"), "each SRAM at 1.2 mW")]
+                 hot_spots(os.path.join(root, "base"), "sign-off power", west),
+                 hot_spots(os.path.join(root, "spec"), "each SRAM at 1.2 mW", west)]
     except AnalysisError as error:
         print(f"ir_summary: {error}", file=sys.stderr)
         return 1
