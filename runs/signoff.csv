@@ -3,16 +3,16 @@ phlox_iq,bench_cycles,1687
 phlox_iq,bench_uops_per_cycle,6
 phlox_iq,bench_virus_end_ns,190
 phlox_iq,bench_virus_start_ns,134
-phlox_iq,cell_area_um2,13731.9
+phlox_iq,cell_area_um2,13550.4
 phlox_iq,core_area_um2,24748.1
 phlox_iq,die_area_um2,25474.8
 phlox_iq,excepted_endpoints,2637
 phlox_iq,exceptions,21
-phlox_iq,hold_slack_ns,0.010962
+phlox_iq,hold_slack_ns,0.009867
 phlox_iq,max_delays_ns,5.847
 phlox_iq,period_ns,0.847
-phlox_iq,power_mw,176.839
-phlox_iq,setup_slack_ns,0.002642
-phlox_iq,synth_cells,81701
-phlox_iq,timed_endpoints,51610
-phlox_iq,wire_length_um,861079
+phlox_iq,power_mw,144.997
+phlox_iq,setup_slack_ns,0.021592
+phlox_iq,synth_cells,80829
+phlox_iq,timed_endpoints,51642
+phlox_iq,wire_length_um,836062
