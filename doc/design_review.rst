@@ -129,4 +129,30 @@ S5    The IR model put each rail on its   high      One 50 um array with VDD and
       rail instead of four.
 ====  ==================================  ========  ================================  ==============================
 
-The layout runs named in both tables are recorded in runs/.
+Review of the SRAM write clock gate
+===================================
+
+The write clock gate of each payload SRAM (specification, section 8) and
+the SRAMs' new places in the column were reviewed in the same way before
+the layout run that carries them. The review found three cases.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+W1    A gate enabled by the functional    high      The enable is the write enable    ``+test=bist`` on the RTL and
+      write enable alone stops the                  after the BIST multiplexer, so    BIST of all 16 SRAMs on the
+      march's writes, and BIST then                 BIST's writes open the gate.      final netlist (run r16)
+      reads stale words.
+W2    The gated write clock arrives a     medium    The gate's clock input is a sink  clock window check on the
+      gate delay after the read clock,              of the tree at the level of the   extracted layout, read and
+      which could move the macro's                  clock gates, so the tree          write pins listed (run r16)
+      write pins out of the clock                   balances it like the other
+      window and their hold with them.              gates; the window check lists
+                                                    both pins of each macro.
+W3    A write enable that settles late    medium    The gate's latch holds the        setup and hold of the gates'
+      in the cycle could glitch the                 enable while the clock is high,   enables in the sign-off's
+      write clock.                                  and the enable path is timed as   timing check (run r17)
+                                                    a clock gating check.
+====  ==================================  ========  ================================  ==============================
+
+The layout runs named in the tables are recorded in runs/.

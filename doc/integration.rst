@@ -10,13 +10,14 @@ Phlox-IQ integration notes
 Phlox-IQ is delivered as one hardened block, ``phlox_iq``, with the views
 that ``make handoff`` writes into ``build/handoff``. This note gives what the
 core's integrator needs beyond the interface document, *Phlox-IQ interface*.
-The block is not signed off: section 9 lists what is open.
+The block is signed off: the whole sign-off run of its final layout (run
+r17) ended SIGNOFF PASS, and section 9 lists what its figures rest on.
 
 1. Views
 ========
 
-Every view below comes from the final routed database of run r11, built by
-the flow of commit d9d838d. None of them is committed. They are rebuilt by
+Every view below comes from the final routed database of run r16, built by
+the flow of commit cee8ed1 and signed off in run r17. None of them is committed. They are rebuilt by
 ``make final`` and ``make handoff`` from a clean checkout.
 
 ================================  ==============================================================
@@ -65,7 +66,9 @@ The die is 112.86 by 225.72 um, twice as tall as wide. Dispatch and credit
 pins are on the west edge (M4), issue pins on the east edge (M4), load tags,
 flush and training on the south edge (M5), and APB, scan, ``pclk`` and
 ``presetn`` on the north edge (M5). ``clk`` and ``rst_n`` enter at the
-southwest corner.
+southwest corner, on M5 at the south edge. Every pin shape lies wholly
+inside the die, in the DEF and in the LEF alike (``tests/floorplan_check``
+and ``make check-handoff-lef``).
 
 Signals use M1 to M7. M8 and M9 carry a VDD and VSS mesh (M8 straps of 2 um
 every 6 um for each rail, M9 straps of 4 um every 10 um). The grid was
@@ -73,22 +76,27 @@ designed for one 50 um bump array with VDD and VSS alternating, whose site
 (*i*, *j*) lies at (6.43 + 50\ *i*, 12.86 + 50\ *j*) um from the die origin,
 VDD where *i* + *j* is even. The array is centred on the die, and the core's
 bump array must be placed so. The die holds 15 sites, 8 VDD and 7 VSS, and
-at least 82% of each 20 um pad lies on the die.
+at least 82% of each 20 um pad lies on the die. The SRAM pairs are centred on
+their strips, and that spacing, with this bump array, is what the drop
+figures below rest on.
 
 The specification's static IR drop limit is 3% at 1.25 times the
 power-virus power. The block is flat and takes the whole of it, 2.4% at the
 power-virus power, for its own grid from the bumps to the cells. The drop
 of the package and of the core's grid above the bumps comes on top, so the
-level above must budget it separately.
+level above must budget it separately. The block's own drop in run r17 is
+1.72% (VDD) and 2.07% (VSS), at 145.0 mW in the power-virus window, with
+each SRAM at its Liberty's 5.7 mW. At the specification's 1.2 mW for each
+SRAM the grid reads 0.71% and 0.75%.
 
 3. Clocks
 =========
 
-``clk`` reaches every register and SRAM clock pin 342.0 to 373.1 ps after
-the block's ``clk`` pin at SS, without derates (run r11, on the extracted
+``clk`` reaches every register and SRAM clock pin 331.8 to 350.9 ps after
+the block's ``clk`` pin at SS, without derates (run r16, on the extracted
 layout), which is inside the specification's window of 320 to 380 ps. The
-mean is 355.2 ps and the spread 31.1 ps. ``pclk`` reaches its 111
-registers 118.8 to 125.8 ps after its pin. The core matches its neighbours'
+mean is 341.4 ps and the spread 19.2 ps. ``pclk`` reaches its 111
+registers 121.8 to 136.0 ps after its pin. The core matches its neighbours'
 latency by driving the block's ``clk`` pin with the latency that the other
 blocks' pins see, less the block's mean insertion. The port budgets count
 from the mean clock arrival at the registers, so the core's own timing of
@@ -97,35 +105,37 @@ the ports uses the same reference.
 4. Port timing
 ==============
 
-The table compares the SS model of run r11 with the specification's budgets,
-read at 10 ps transitions and 4 fF of load outside the block. The mean
-clock arrival at the registers in the model's session is 333.4 ps for
-``clk`` and 89.7 ps for ``pclk``. For an input, the model allows the period
-less the mean arrival, the worst pin's setup time and the 25 ps setup
-uncertainty. For an output, the worst pin's clock-to-output, raised by the
-5% late derate, is counted from the mean arrival, and the period less the
-uncertainty remains. The model's arcs carry no OCV derate, so the core must
-derate them like those of its own cells.
+The table compares the SS model of run r16 with the specification's budgets,
+read at 10 ps transitions and 4 fF of load outside the block, the pin's own
+capacitance added. The mean clock arrival at the registers in the model's
+session is 319.5 ps for ``clk`` and 98.9 ps for ``pclk``. For an input, the
+model allows the period less the mean arrival, the worst pin's setup time
+and the 25 ps setup uncertainty. For an output, the worst pin's
+clock-to-output, raised by the 5% late derate, is counted from the mean
+arrival, and the period less the uncertainty remains. The model's arcs carry
+no OCV derate, so the core must derate them like those of its own cells.
 
 ================  ==========  ============================  ===========  ==========
 Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
 ================  ==========  ============================  ===========  ==========
-dispatch, input   340         setup 85.1, disp_dst_tag[3]   403.5        +63.5
-load tags, input  465         setup -130.4, ld_tag[3]       619.0        +154.0
-flush, input      425         setup 12.9, flush_rob[2]      475.7        +50.7
-credits, output   340         646.5, credit_count[1]        476.6        +136.6
-issue, output     380         635.3, iss_src1_tag[47]       488.3        +108.3
-training, output  425         594.6, train_rob[26]          531.1        +106.1
-APB, input        5,000       setup 817.8, apb_paddr[11]    9,067.5      +4,067.5
-APB, output       5,000       333.1, apb_prdata[22]         9,714.9      +4,714.9
+dispatch, input   340         setup 100.8, disp_pred_last   401.7        +61.7
+                              [4]
+load tags, input  465         setup -125.9, ld_tag[5]       628.4        +163.4
+flush, input      425         setup 11.4, flush_rob[2]      491.1        +66.1
+credits, output   340         631.8, credit_count[31]       478.1        +138.1
+issue, output     380         662.8, iss_valid[3]           445.6        +65.6
+training, output  425         608.1, train_valid[7]         503.0        +78.0
+APB, input        5,000       setup 817.6, apb_paddr[11]    9,058.5      +4,058.5
+APB, output       5,000       342.3, apb_prdata[28]         9,714.5      +4,714.5
 ================  ==========  ============================  ===========  ==========
 
-The model's margins are wider than the sign-off's, which applies the 5%
-derates to the clock paths as well. The flush input has the least room in
-the sign-off, as section 9 shows. Against a minimum input delay of 0 and the
-8 ps hold uncertainty, the SS model leaves +13.4 ps of hold on dispatch
-(``disp_payload[434]``), +50.8 ps on flush, +64.7 ps on the load tags and
-+32.5 ps on the APB inputs. Dispatch hold is the thinnest, so the core's
+The output figures are read from the model's tables by interpolation and
+agree with a timing run of the model in a small wrapper netlist. The
+model's margins are wider than the sign-off's, which applies the 5% derates
+to the clock paths as well. Against a minimum input delay of 0 and the 8 ps
+hold uncertainty, the SS model leaves +16.6 ps of hold on dispatch
+(``disp_payload[86]``), +40.1 ps on flush, +74.9 ps on the load tags and
++38.4 ps on the APB inputs. Dispatch hold is the thinnest, so the core's
 dispatch registers should launch no earlier than the mean arrival.
 
 5. Resets
@@ -183,7 +193,9 @@ The 16 macros are ``u_queue``\ *q*\ ``.u_payload_lo.u_macro`` and
 ``u_queue``\ *q*\ ``.u_payload_hi.u_macro``. In the GDS each is an instance
 of an empty cell named ``fakeregfile_32x46``. The low macros are placed
 unmirrored (R0) and the high macros mirrored about the y axis (MY), back to
-back in the SRAM column at x = 88.6 to 100.8 um. At chip assembly the empty
+back in the SRAM column at x = 88.61 to 100.77 um, each pair centred on its
+queue's strip. Each macro's write clock comes from a clock gate beside it,
+``u_write_gate``, and its read clock from a buffer of its own. At chip assembly the empty
 cell is replaced by the memory's layout of the same name and size
 (6.08 by 16.8 um), whose pins must match the LEF used here: every signal pin
 on the macro's west edge on M4, supply bars on M4 across the macro.
@@ -191,19 +203,16 @@ on the macro's west edge on M4, supply bars on M4 across the macro.
 9. Known limitations
 ====================
 
-The block is not signed off. The open items are listed in
-``signoff/pending`` and in the README, with their figures.
+The block is signed off (run r17). Its figures rest on the following.
 
-- Static IR drop of run r11 is 2.80% (VDD) and 3.11% (VSS) against 2.4%,
-  at the mirrored SRAMs. The sign-off counts each SRAM at 7.55 mW (6.35 mW
-  from the macro's Liberty and the specification's 1.2 mW added); at 1.2 mW
-  for each SRAM the same grid reads 1.20% and 1.26% (run r09).
-- Setup at SS is met by 2.6 ps, on the flush input. Another placement of
-  the same design moves that figure by up to about 25 ps.
-- The pins of ``clk`` and ``rst_n`` are centred on the south edge of the
-  die, so half of each pin shape (0.12 um) lies outside it. The core's
-  wires must reach them from the south.
 - The timing models and every figure that involves the SRAMs rest on the
-  macro's typical view.
-- The SRAMs' write clocks run in every cycle, also in queues that write
-  nothing; the specification's power virus writes six of the eight queues.
+  macro's typical view, and the SRAMs' power on its Liberty's clock pin
+  energy, which the sign-off counts above the specification's 1.2 mW.
+- The drop figures hold for the bump array of section 2. Another origin of
+  the array raised the worse rail's drop to 2.33% or more in the grid
+  analysis (specification, Power grid).
+- Setup at SS is met by 21.6 ps, on the flush input. Another placement of
+  the same design moved the flush paths by up to about 25 ps in earlier
+  runs.
+- The SRAMs' read clocks run in every cycle, also in queues that issue
+  nothing, because the read enable comes too late for a clock gate.

@@ -250,15 +250,22 @@ with a 10% derate, and its inputs need about 50 ps of hold at every corner.
 The project writes its own simulation model of the macro from the pins of its
 LEF.
 
-Each macro sits behind a wrapper that holds the BIST multiplexers and a 46-bit
-comparator. The instances are named as follows.
+Each macro sits behind a wrapper that holds the BIST multiplexers, a 46-bit
+comparator and a clock gate on the write clock. The macro draws 1.345 pJ on
+every edge of each clock pin, whether it reads or writes, so the gate stops
+the write clock in every cycle without a write. Its enable is the macro's
+write enable after the BIST multiplexer, and its test enable is ``scan_en``.
+The read clock is not gated, because the read enable comes from select with
+too little setup margin for a gate (9.8 ps at the macro pin in run r11). The
+instances are named as follows.
 
-===========================================  ===============================
-Instance                                     Contents
-===========================================  ===============================
-``u_queue``\ *q*\ ``/u_payload_lo/u_macro``  payload bits 45:0 of queue *q*
-``u_queue``\ *q*\ ``/u_payload_hi/u_macro``  payload bits 91:46 of queue *q*
-===========================================  ===============================
+=========================================================  ================================================
+Instance                                                   Contents
+=========================================================  ================================================
+``u_queue``\ *q*\ ``/u_payload_lo/u_macro``                payload bits 45:0 of queue *q*
+``u_queue``\ *q*\ ``/u_payload_hi/u_macro``                payload bits 91:46 of queue *q*
+``u_queue``\ *q*\ ``/u_payload_``\ *h*\ ``/u_write_gate``  write clock gate of each macro (*h* is lo or hi)
+=========================================================  ================================================
 
 One BIST controller on ``clk`` runs March C- over all 32 words of every macro
 at once, with a solid background. The elements are write 0 upward, read 0
@@ -445,22 +452,22 @@ Outline and strips
 
 The outline is twice as tall as wide, so that the long west and east edges
 carry the dispatch and issue pins. The queues are eight horizontal strips of
-95 rows (25.65 um), stacked from south to north so that the ALU strips, which
-drive the fast bus, lie in the middle. Data flows from west to east in each
+27.95 um (about 103.5 rows), stacked from south to north so that the ALU
+strips, which drive the fast bus, lie in the middle. Data flows from west to east in each
 strip. Coordinates in this section are measured from the southwest corner of
 the core.
 
 ======  ==================  ======  ========  ================
 Strip   y (um)              Queue   Port      Macros (y, um)
 ======  ==================  ======  ========  ================
-0       0.00 to 25.65       5       AGU0      8.85 to 25.65
-1       25.65 to 51.30      6       AGU1      25.65 to 42.45
-2       51.30 to 76.95      0       ALU0      60.15 to 76.95
-3       76.95 to 102.60     1       ALU1      76.95 to 93.75
-4       102.60 to 128.25    2       ALU2      111.45 to 128.25
-5       128.25 to 153.90    3       ALU3      128.25 to 145.05
-6       153.90 to 179.55    4       ALU4      162.75 to 179.55
-7       179.55 to 205.20    7       AGU2      179.55 to 196.35
+0       0.00 to 27.95       5       AGU0      5.59 to 22.39
+1       27.95 to 55.89      6       AGU1      33.53 to 50.33
+2       55.89 to 83.84      0       ALU0      61.46 to 78.26
+3       83.84 to 111.78     1       ALU1      89.40 to 106.20
+4       111.78 to 139.72    2       ALU2      117.34 to 134.14
+5       139.72 to 167.67    3       ALU3      145.32 to 162.12
+6       167.67 to 195.62    4       ALU4      173.26 to 190.06
+7       195.62 to 223.56    7       AGU2      201.19 to 217.99
 ======  ==================  ======  ========  ================
 
 Regions
@@ -473,10 +480,10 @@ Region                x (um)            Contents
 ====================  ================  ============================================================
 dispatch column       0 to 20           slot registers, the slot to queue crossbar (804 vertical
                                         nets), the tag ready table and the credit registers
-entry array           20 to 78.4        entries, compares, age matrices and select, with the fast
-                                        bus spine at about 49 um
-SRAM column           78.4 to 90.6      two macros back to back in each strip
-issue channel         90.6 to 101.6     R stage, issue registers and ``iss_`` pins
+entry array           20 to 87.5        entries, compares, age matrices and select, with the fast
+                                        bus spine at 53.8 um
+SRAM column           87.5 to 99.7      two macros back to back in each strip
+issue channel         99.7 to 110.7     R stage, issue registers and ``iss_`` pins
 ====================  ================  ============================================================
 
 The dispatch column needs room for the crossbar. Its 20 um hold 555 vertical
@@ -494,13 +501,14 @@ SRAM column
 -----------
 
 The macro is 6.08 um wide and 16.80 um tall, with its 152 signal pins on M4
-along its west face. In each strip the low macro stands at x 78.40 to 84.48 in
-its own orientation, facing west, and the high macro stands at x 84.48 to
-90.56, mirrored about the y axis to face east. Rows for the hold buffers that
-every macro input needs lie on both faces. The macros of strips 0 and 1, 2
-and 3, 4 and 5, and 6 and 7 abut across the strip boundary, so four macros
-form one block of 12.16 by 33.60 um, and the 17.7 um between blocks holds
-rows.
+along its west face. In each strip the low macro stands at x 87.53 to 93.61 in
+its own orientation, facing west, and the high macro stands at x 93.61 to
+99.69, mirrored about the y axis to face east. Rows for the hold buffers that
+every macro input needs lie on both faces. Each pair is centred on its own
+strip, so the 16 macros, which draw 63% of the power-virus power, are spread
+evenly along the column with 11.1 um of rows between pairs. Clusters of four
+on the boundaries of strip pairs drew the same current through a shorter
+length of the grid (section 14).
 
 Pins by edge
 ------------
@@ -535,7 +543,7 @@ buffers on M5 to M7 to a root near the centre of the core, and is
 distributed from there by a balanced tree. The insertion delay target of
 380 ps and the skew target of 60 ps together mean that every register and
 macro clock pin sees its clock between 320 and 380 ps after the ``clk`` port
-at SS. The stages of run r11 at SS, without derates, are listed below.
+at SS. The stages of run r16 at SS, without derates, are listed below.
 
 ==================================================  ==============
 Stage at SS                                         ps
@@ -543,18 +551,20 @@ Stage at SS                                         ps
 ``clk`` port and its buffer                         about 45
 trunk of three buffers to the root (about 150 um)   about 100
 tree below the root, clock gates included           about 210
-clock pin arrival, registers and SRAMs              342.0 to 373.1
+clock pin arrival, registers and SRAMs              331.8 to 350.9
 ==================================================  ==============
 
-Each SRAM has a buffer of its own beside its two clock pins, which load as
-much as 50 flops. The buffer is placed before the tree is built, so the tree
-builder balances it as one sink, at the level of the clock gates, with the
-registers. The macro clock pins therefore hang on the register tree and not
-on a separate macro tree, which would clock them about 150 ps early. The
-tree builder spends skew on data paths up to its skew bound, which is 20 ps,
-so port registers and entry flops are clocked alike. Clock buffers are LVT,
-and clock wires are estimated on M5. Port budgets are counted from the mean
-arrival at the registers, 355 ps at SS in run r11.
+Each SRAM's read clock pin has a buffer of its own beside it, and its write
+clock pin is driven by the SRAM's own clock gate (section 8). The buffer is
+placed before the tree is built, so the tree builder balances it as one
+sink, at the level of the clock gates, with the registers, and it balances
+the write gate's clock input like every other gate's. The macro clock pins
+therefore hang on the register tree and not on a separate macro tree, which
+would clock them about 150 ps early. The tree builder spends skew on data
+paths up to its skew bound, which is 20 ps, so port registers and entry
+flops are clocked alike. Clock buffers are LVT, and clock wires are
+estimated on M5. Port budgets are counted from the mean arrival at the
+registers, 341 ps at SS in run r16.
 
 Power grid
 ==========
@@ -565,19 +575,24 @@ Structure
 The grid has M1 rails and M2 followpins, straps on M5, M6 and M7, and a mesh
 on M8 and M9 that carries power alone. Signals route on M1 to M7. The M5 and
 M7 core straps leave a band around the fast bus spine free, for the 144
-vertical wires of the bus and its delayed copy. The widths and pitches below
-follow from the drop budget in the next sections. VDD and VSS straps of a
+vertical wires of the bus and its delayed copy. The core's M5 pairs stand
+2.7 um apart, so a cell draws its current along at most 1.35 um of rail to
+a strap, and over each SRAM the M6 and M7 pairs are as dense as their rules
+allow. The widths and pitches below follow from the drop budget in the next
+sections. VDD and VSS straps of a
 layer alternate, and the pitch is that of one pair.
 
 ======  ==========  ==========  ==========  ============================================================
 Layer   Direction   Width (um)  Pitch (um)  Use
 ======  ==========  ==========  ==========  ============================================================
 M1, M2  horizontal  0.018       0.54        rails and followpins of each row
-M5      vertical    0.120       5.4         core straps, spine band left free
+M5      vertical    0.120       2.7         core straps, spine band left free
 M5      vertical    0.408       1.6         over each SRAM, across its eleven M4 bars of each rail
-M6      horizontal  0.288       5.4         core straps, and every 2.7 um over each SRAM
+M6      horizontal  0.288       2.7         core straps
+M6      horizontal  0.288       1.35        over each SRAM
 M7      vertical    0.544       10.8        core straps, spine band left free
 M7      vertical    0.544       2.7         from the SRAM column's west face to the east edge
+M7      vertical    0.544       2.2         over each SRAM, the densest pitch the layer allows
 M8      horizontal  2.0         6.0         mesh, at the layer's widest strap
 M9      vertical    4.0         10.0        mesh, two straps of each rail under every pad
 ======  ==========  ==========  ==========  ============================================================
@@ -609,17 +624,22 @@ Row     x = 6.43        x = 56.43       x = 106.43
 The origin was chosen from the drop map. Two thirds of the current is drawn
 in the SRAM column (x = 88.6 to 100.8 um), and the centred array puts its east
 column 6 um inside the east edge, beside that column, with at least 82% of
-every pad on the die. Four origins were compared on the same grid with the
-same powers (run r09), and the centred one gave the lowest drop.
+every pad on the die. Four origins were compared on the final grid with the
+sign-off's powers of run r17 by the grid analysis, and the centred one gave
+the lowest drop of the worse rail.
 
 ==========================  ==========================  ===========  ===========
 Origin of the first site    Sites on the die            VDD drop     VSS drop
 ==========================  ==========================  ===========  ===========
-(6.43, 12.86), centred      15, 3 columns               2.93%        3.26%
-(12.5, 12.5)                15, a column on the edge    3.15%        n/a
-(44.7, 12.86)               10, 2 columns               3.48%        2.96%
-(31.43, 12.86)              10, 2 columns               3.97%        n/a
+(6.43, 12.86), centred      15, 3 columns               1.73%        2.07%
+(6.43, 25.0)                15, 3 columns               1.73%        2.33%
+(44.7, 12.86)               10, 2 columns               2.19%        1.71%
+(31.43, 12.86)              10, 2 columns               2.58%        2.42%
 ==========================  ==========================  ===========  ===========
+
+An array with a column on the east edge, such as one from (12.5, 12.5),
+puts two VSS sites where the die has no VSS strap under the pad, so it
+cannot feed the grid.
 
 Each bump is modelled as source points on the M9 straps of its own rail
 under a pad of 20 by 20 um centred on the site, spaced one strap width
@@ -636,66 +656,106 @@ at the typical corner. The block is flat, so the whole limit belongs to its
 own grid from the bumps to the cells. The level above adds its own drop
 from the package to the bumps.
 
-The worst VDD drop was split into its parts by solving the grid again
-with the sign-off's powers and resistances and the layers above a given
-level made ideal, top down. The drop left at each step is that of the
-layers below it. The split is for the worst point of each grid, the VDD
-pins of a mirrored SRAM (ALU3 in r07, ALU0 in r09), with the bumps of each
-run.
+The worst drop of each rail was split into its parts by the grid analysis
+(``make ir-analysis``), which solves the routed grid with the sign-off's
+instance powers, resistances and feed points, and reproduces the sign-off's
+figures. The layers above a given level are made ideal, top down, and the
+drop left at the same pins at each step is that of the layers below. The
+worst points are the VDD or VSS pins of a mirrored SRAM, in the grid before
+the changes (r07's layout, run r15) and in the final grid (run r17), both
+at the corrected count of the SRAMs' power.
 
-======================================================  ==========  ==========  ==========
-Part of the path from the bump to the cell              r07 mV      Budget mV   r09 mV
-======================================================  ==========  ==========  ==========
-bump feed points, M9 and M8 mesh, V8                    42.4        6           12.9
-M7 to M5 straps, V5 to V7                               11.7        5           1.9
-V2 to V4 stacks and the SRAM pin vias                   3.6         2.5         1.2
-M2 followpins, V1, M1 rails and cell pins               3.6         3.3         3.6
-total                                                   61.3        16.8        19.5
-======================================================  ==========  ==========  ==========
+==============================================  ========  ========  ========  ========  ========
+Part of the path from the bump to the SRAM pin  Budget    r07 VDD   r07 VSS   r17 VDD   r17 VSS
+==============================================  ========  ========  ========  ========  ========
+bump feed points, M8 and M9 mesh, V8            12.5      32.0      34.9      9.2       12.0
+M5 to M7 straps, V5 to V7                       1.5       10.5      10.4      1.0       0.8
+V2 to V4 stacks, M3, M4 and the SRAM pin vias   2.0       5.5       7.5       1.9       1.7
+margin                                          0.8
+total, mV                                       16.8      48.0      52.8      12.1      14.5
+==============================================  ========  ========  ========  ========  ========
 
-The mesh stays over its share because two thirds of the current is drawn
-in the SRAM column, 12 um wide, whose nearest bumps of one rail stand
-100 um apart along it.
+The worst point lies at an SRAM, whose current draws on no M1 rail, so the
+rails and followpins take no share of it. Elsewhere a cell draws its
+current along at most 1.35 um of M2 followpin and M1 rail to an M5 pair
+(section 14.5).
 
-The mesh needs about seven times less resistance. M8 and M9 have a sheet
-resistance of 0.401 ohm a square in the sign-off's model, and 1.6 um straps
-every 10 um gave each rail 16% of each layer. M8's widest strap is 2 um,
-which with 1 um spacing gives each rail a third of the layer. M9 straps of
-4 um every 10 um give each rail 40% of it. That takes the mesh from about
-2.5 to about 1.1 ohm a square for each rail. The bump feed points now cover
-the straps under each pad instead of four points on each, and the centred
-array puts a column of bumps beside the SRAM column. The SRAMs' own supply
-connection had about 40 V4 cuts a rail (0.3 ohm) and now has about 200. The
-extra M7 pairs over the SRAM column and the issue channel carry the column's
-current north and south, in parallel with M9.
+The mesh takes most of the budget because 63% of the current is drawn in
+the SRAM column, 12 um wide, whose nearest bump of one rail can stand 40 um
+away while a bump of the other rail stands beside it. M8 and M9 have a sheet
+resistance of 0.401 ohm a square in the sign-off's model. M8's widest strap
+is 2 um, which with 1 um spacing gives each rail a third of the layer, and
+M9 straps of 4 um every 10 um give each rail 40% of it, about 1.1 ohm a
+square for each rail, against 2.5 in r07. The bump feed points cover the
+straps under each pad, and the centred array puts a column of bumps beside
+the SRAM column. The SRAM pairs are centred on their strips, which spreads
+the column's current over its whole length (section 12). Each SRAM's own
+connection has about 200 V4 cuts a rail, and M6 and M7 pairs at the densest
+pitch their rules allow over it, because each macro draws 5.7 mW through an
+area of 6 by 17 um. The figures in this section come from the grid analysis
+of run r17 unless another run is named.
 
 Power and limit
 ---------------
 
 The power-virus run issues on every port, toggles every tag bus, reads every
-SRAM and writes six queues' SRAMs each cycle. The specification counts each
-SRAM at 1.2 mW. The sign-off's power of that window is split below (run r07,
-typical corner).
+SRAM and writes six queues' SRAMs each cycle. The sign-off counts each SRAM
+at its Liberty's power, which is above the specification's 1.2 mW, so the
+limit is judged at more than the specification's power. The sign-off's
+power of that window is split below (run r17, typical corner).
 
 ==================================  ========
 Part                                mW
 ==================================  ========
-SRAMs, clock pins in the Liberty    102.1
-SRAMs, 1.2 mW each added            19.2
+SRAMs, clock and data pins          89.4
 SRAMs, leakage                      2.1
-combinational cells and buffers     32.0
-registers                           14.0
-clock tree                          6.2
-total                               175.6
+combinational cells and buffers     32.4
+registers                           13.8
+clock tree buffers                  6.7
+clock gates                         0.7
+total                               145.0
 ==================================  ========
 
 The macro's Liberty charges 1.345 pJ on each edge of each of its two clock
-pins, 6.35 mW a macro at 1.18 GHz whatever it does, and the sign-off adds the
-specification's 1.2 mW on top, so each SRAM counts 7.55 mW and the column of
-16 draws 121 mW. Counted at 1.2 mW each as the specification states, the
-window would be about 71 mW. The grid above reads 1.20% (VDD) and 1.26%
-(VSS) at that power, and about 2.8% and 3.1% at the sign-off's 175.6 mW (run
-r09). The difference is listed as an open item.
+pins and 0.13 mW of leakage. The read clock runs every cycle, and the write
+clock runs in the cycles with a write, six of eight in the window, so each
+SRAM counts 5.68 to 5.75 mW and the 16 draw 91.5 mW. Without the write
+clock gates they drew 104.2 mW (run r14). At 1.2 mW for each SRAM, as the
+specification counts them, the window is 72.7 mW and the final grid reads
+0.71% (VDD) and 0.75% (VSS).
+
+Hot spots
+---------
+
+Hot spots over the comparators and clock buffers must be cleared with
+straps, vias and spread buffers. The grid analysis compares each cell's drop
+with the median drop of the cells around it (those within about 7.5 um),
+both at the sign-off's power and with each SRAM at 1.2 mW, where the SRAMs'
+share falls away and the logic's own hot spots show. The table gives the
+largest excess over the surroundings in each group at 1.2 mW for each SRAM,
+on the grid of r11 and on the final grid (run r17).
+
+============================================  ==========  ==========  ==========  ==========
+Group, largest excess over the median, mV     r11 VDD     r11 VSS     r17 VDD     r17 VSS
+============================================  ==========  ==========  ==========  ==========
+clock buffers                                 4.1         3.6         1.8         1.6
+entry array and select                        2.7         2.7         1.2         1.6
+SRAM column, its faces and the issue channel  4.0         3.6         1.8         2.8
+worst drop of any cell                        7.9         8.9         5.0         5.3
+============================================  ==========  ==========  ==========  ==========
+
+On the grid of r11 the clock buffers and the cells along the SRAMs' faces
+stood 4 mV above their surroundings. They drew their current along up to
+2.7 um of M1 rail and M2 followpin to the nearest M5 pair, and once the
+SRAM write clocks were gated the SRAM clock buffers became the worst points
+of the block (2.44% on VSS at the sign-off's power, run r14). The M5 pairs
+halfway between the core pairs and the dense M6 and M7 over the SRAMs
+cleared them. What stands out now is each SRAM's read clock buffer, a single
+cell beside its macro's pin by design, 1.6 to 2.9 mV above its
+surroundings, and no cluster, so no buffers were spread. The flow's setup
+slack after the ECO round was +18.4 ps before the straps and +15.6 ps after
+(runs r14 and r16). The maps with each SRAM at 1.2 mW are in ``doc/ir``
+(``*_spec_before.png`` for r11, ``*_spec_after.png`` for r17).
 
 Timing budget
 =============
@@ -748,7 +808,7 @@ The loop therefore closes only in SLVT, with about 70 ps to spare. If it
 misses, the floorplan and the loop's structure are reworked, not the period or
 the entry count. The first placed run reports the ready-to-ready paths from
 ALU0 and ALU4 to AGU0 and AGU2, which are the longest crossings of the spine.
-In run r11 the worst of those paths met with 42 to 62 ps to spare after
+In run r16 the worst of those paths met with 28 to 57 ps to spare after
 the ECO round, in the flow's own extraction.
 
 SLVT share
@@ -799,5 +859,7 @@ The flush input has the least room. Of its 397 ps inside the block, the
 arrival taken late and the younger-than flops capture on the early arrival.
 In run r11 the worst path took 156 ps of buffering from the south pins up
 the spine to the strip and 151 ps of compare over five levels, all of it in
-SLVT, and met setup by 2.6 ps. A buffered trunk designed up the spine, with one branch a
+SLVT, and met setup by 2.6 ps. In run r17 the flush input is still the
+worst setup path of the block (``flush_rob[0]`` to ``u_queue6.younger[10]``)
+and meets by 21.6 ps. A buffered trunk designed up the spine, with one branch a
 strip, was tried and was no faster than the repair's own tree.

@@ -69,14 +69,15 @@ of a flushed load after the flush cycle.
 ==========
 
 The sign-off command ran the bench, coverage, mutants and the gate-level
-runs on the frozen RTL and the layout of run r11. The table gives its
+runs on the RTL with the SRAM write clock gates and the layout of run r16
+(run r17). The table gives its
 results.
 
 ===========================  ========================================================
 check                        result
 ===========================  ========================================================
 bench                        16 of 16 items passed, every run BENCH PASS
-coverage                     passed (90% of lines and branches needed)
+coverage                     passed: 100% of lines and branches (90% needed)
 mutants                      passed: 29 of 30 mutants caught over all modules and
                              19 of 20 in control logic; survivors listed below
 gatesim                      24 of 24 items passed: every run on the synthesized
@@ -87,7 +88,7 @@ workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 134,
                              ``virus_end_ns`` 190
 ===========================  ========================================================
 
-The project's own checks ran on the routed netlist of r11
+The project's own checks ran on the routed netlist of r16
 (``make netlist-checks``), in the four-state simulator. The results are
 below.
 
@@ -115,7 +116,8 @@ time-out.
 ===================
 
 - Three mutants of the last draws were not caught and are not proved
-  equivalent by the sign-off command, two of them in the draw of r11. A
+  equivalent by the sign-off command, two of them in the draws of r11 and
+  r17. A
   divide tag bit inverted in the first stage of the divider pipeline flips
   back before it is used 18 cycles later, and an SRAM read enable stuck at 1
   outside BIST reaches no output, so both change no port; this rests on
@@ -123,6 +125,10 @@ time-out.
   following the count while the acknowledge is high returns a value within
   the range the specification allows, but breaks the crossing rule that the
   snapshot is held while it crosses; no function test can see it.
+- A write clock gate whose enable stuck at 1 would clock its SRAM in every
+  cycle, which costs power but changes no port, so no function test can see
+  it; only the sign-off's power figure would. This rests on reasoning, since
+  no mutant of the draws fell there.
 - The flushed-divide cases run only in ``+test=muldiv``; random traffic
   seldom flushes a divide in its grant cycle.
 - The bench does not probe the fast bus. A broadcast is seen only through

@@ -15,8 +15,12 @@ cells and taps, from the utilization check, and the hold figure of a shift
 ECO row is the shift-mode hold after that round. The rows of r08, r09, r11
 and r13 give the sign-off's slack, not the flow's, and their area is the
 sign-off's cell area. Run r12 judged r07's layout on power and IR drop alone,
-and r13 judged r11's layout again with ``--record``, which wrote
-``runs/signoff.csv``.
+and r13 judged r11's layout again with ``--record``. Run r14 is the grid and
+floorplan study at the corrected SRAM count, whose variants were flow runs
+and grid analyses that led to commit cee8ed1. Run r15 judged r07's layout on
+power and IR drop at the corrected count, and r17, on r16's layout, wrote
+the ``runs/signoff.csv`` of the release. The rows of r16 and r17 give the
+flow's and the sign-off's slack.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -35,4 +39,8 @@ r10     7899957      ECO           +5.7      0.0        +11.0     0         0   
 r11     d9d838d      sign-off      +2.6      0.0        +11.0     0         0      13,732
 r12     5cb531f      IR only       n/a       n/a        n/a       n/a       n/a    n/a
 r13     d9d838d      sign-off      +2.6      0.0        +11.0     0         0      13,732
+r14     cee8ed1      IR study      n/a       n/a        n/a       n/a       n/a    n/a
+r15     5cb531f      IR only       n/a       n/a        n/a       n/a       n/a    n/a
+r16     cee8ed1      shift ECO     +15.6     0.0        +11.7     0         0      13,672
+r17     cee8ed1      sign-off      +21.6     0.0        +9.9      0         0      13,550
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
