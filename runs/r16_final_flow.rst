@@ -2,9 +2,9 @@
 .. r16_final_flow.rst  Flow of the write clock gates, centred pairs and grid
 .. ----------------------------------------------------------------------------
 
-==========================================================
+============================================================
 r16: flow with the write clock gates, centred pairs and grid
-==========================================================
+============================================================
 
 Run r16 is the whole flow of commit cee8ed1, from synthesis to GDS, with
 the three fixes that the study of r14 chose: the payload SRAMs' write clock
