@@ -752,7 +752,11 @@ of the block (2.44% on VSS at the sign-off's power, run r14). The M5 pairs
 halfway between the core pairs and the dense M6 and M7 over the SRAMs
 cleared them. What stands out now is each SRAM's read clock buffer, a single
 cell beside its macro's pin by design, 1.6 to 2.9 mV above its
-surroundings, and no cluster, so no buffers were spread. The flow's setup
+surroundings: the worst, ``sram_clock28009`` at (102.4, 161.7) um, reads
+5.0 mV against 3.2 mV around it at 1.2 mW for each SRAM, and 10.2 against
+8.2 mV at the sign-off's power. The worst point of the entry array and
+select logic stands 1.2 mV (VDD) and 1.6 mV (VSS) above its surroundings.
+No cluster stands out, so no buffers were spread. The flow's setup
 slack after the ECO round was +18.4 ps before the straps and +15.6 ps after
 (runs r14 and r16). The maps with each SRAM at 1.2 mW are in ``doc/ir``
 (``*_spec_before.png`` for r11, ``*_spec_after.png`` for r17).

@@ -112,6 +112,23 @@ netlist (``NETLIST_BREAK=1``: one SRAM's write enable tied low, two scan
 inputs swapped, one valid input left unknown), on a missing file and on a
 time-out.
 
+The hand-off and floorplan checks added with this release were seen to fail
+as listed below.
+
+=====================================  ====================================================
+check                                  seen to fail on
+=====================================  ====================================================
+pin shapes in the DEF                  r11's layout, where ``clk`` and ``rst_n`` stood
+(``tests/floorplan_check``)            0.12 um outside the die, and ``-inject outside``
+pins in the hand-off LEF               r11's LEF, and ``HANDOFF_LEF_BREAK=outside``
+(``make check-handoff-lef``)
+hand-off SDCs                          ``HANDOFF_SDC_BREAK=drop`` (one input delay left
+(``make check-handoff-sdc``)           out), ``source`` (the helper sourced again) and
+                                       ``unmatched`` (a port that does not exist)
+grid analysis (``make ir-analysis``)   a power table without the SRAMs, and a bump origin
+                                       whose pads have no strap of their rail under them
+=====================================  ====================================================
+
 3. Known weaknesses
 ===================
 

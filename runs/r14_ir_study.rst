@@ -138,3 +138,10 @@ Fix
 All three went into one flow run (r16): pairs centred on their strips, the
 SRAM write clock gate, and the grid of the last line above. Its figures are
 in the record of r16.
+
+The grid analysis reads 12.07 and 14.51 mV on the final layout with the
+powers of the whole sign-off run r17, where the sign-off read 12.1 and
+14.5 mV. It was seen to fail on a power table without the SRAMs (``macro
+u_queue0.u_payload_hi.u_macro has no power in the table``) and on a bump
+origin of (12.5, 12.5), whose two east VSS pads have no VSS strap under
+them on the final grid.
