@@ -579,8 +579,8 @@ vertical wires of the bus and its delayed copy. The core's M5 pairs stand
 2.7 um apart, so a cell draws its current along at most 1.35 um of rail to
 a strap, and over each SRAM the M6 and M7 pairs are as dense as their rules
 allow. The widths and pitches below follow from the drop budget in the next
-sections. VDD and VSS straps of a
-layer alternate, and the pitch is that of one pair.
+sections. VDD and VSS straps of a layer alternate, and the pitch is that of
+one pair.
 
 ======  ==========  ==========  ==========  ============================================================
 Layer   Direction   Width (um)  Pitch (um)  Use
