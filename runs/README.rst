@@ -19,8 +19,9 @@ and r13 judged r11's layout again with ``--record``. Run r14 is the grid and
 floorplan study at the corrected SRAM count, whose variants were flow runs
 and grid analyses that led to commit cee8ed1. Run r15 judged r07's layout on
 power and IR drop at the corrected count, and r17, on r16's layout, wrote
-the ``runs/signoff.csv`` of the release. The rows of r16 and r17 give the
-flow's and the sign-off's slack.
+the ``runs/signoff.csv`` of the release. Run r18 is the release run, from
+a clean checkout. The rows of r16 give the flow's slack, and those of r17
+and r18 the sign-off's.
 
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
@@ -43,4 +44,5 @@ r14     cee8ed1      IR study      n/a       n/a        n/a       n/a       n/a 
 r15     5cb531f      IR only       n/a       n/a        n/a       n/a       n/a    n/a
 r16     cee8ed1      shift ECO     +15.6     0.0        +11.7     0         0      13,672
 r17     cee8ed1      sign-off      +21.6     0.0        +9.9      0         0      13,550
+r18     7038b2a      release       +21.6     0.0        +9.9      0         0      13,550
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
