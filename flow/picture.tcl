@@ -40,6 +40,24 @@ for {set index 1} {$index < [llength $strips]} {incr index} {
     set y [expr {$core_margin + $index * $strip_height}]
     append view "\ngui::add_ruler 0 $y $die_x1 $y [lindex $strips $index] strip_$index"
 }
+# PICTURE_START names the start cells of an ECO: every other cell but fill
+# and taps is highlighted, so the ECO's cells stand out.
+if {[info exists ::env(PICTURE_START)]} {
+    set stream [open $::env(PICTURE_START)]
+    set start [dict create]
+    foreach name [split [read $stream] \n] { dict set start $name 1 }
+    close $stream
+    set marked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} continue
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+        lappend marked [$inst getName]
+    }
+    append view "\ngui::set_display_controls {Nets/*} visible false"
+    append view "\ngui::set_display_controls {Layers/*} visible false"
+    append view "\nforeach name [list $marked] { select -type Inst -name \$name -highlight 1 }"
+    puts "picture: [llength $marked] cells marked"
+}
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
 append view "\nsave_image -resolution $resolution [file normalize $::env(PICTURE_OUT)]"
 gui::show $view false

@@ -1,0 +1,11 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Settings of the functional ECO stages
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Queue enable gate
+# =============================================================================
+# The gate sits on the path from the enable synchronizer to the eligible
+# flops, which has most of a cycle; the inverter feeds it from a flop.
+set enable_gate       OR2x2_ASAP7_75t_L
+set throttle_inverter INVx1_ASAP7_75t_R
