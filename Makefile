@@ -193,38 +193,52 @@ final: $(B)/final/$(DESIGN).gds $(B)/final/$(DESIGN).png
 # Every view comes from the final database. Each corner's timing model and
 # SPEF come from a session of its own, whose constraints leave out the driving
 # cells. The slow session also writes the netlist and the abstract.
-H = build/handoff
+# make handoff writes the views of release 1.1, the throttle ECO, into
+# build/handoff; HANDOFF_RELEASE=1.0 writes release 1.0's into
+# build/handoff_1.0.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+H               = build/handoff_1.0
+H_FLOW          = $(B)
+H_CONSTRAINTS   = constraints
+H_CHAINS        = $(B)/stitch/scan_chains.txt
+else
+H               = build/handoff
+H_FLOW          = build/throttle/flow
+H_CONSTRAINTS   = build/throttle/src/tree/constraints
+H_CHAINS        = build/throttle/flow/final/scan_chains.txt
+endif
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_INPUTS  = $(B)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl \
+HANDOFF_INPUTS  = $(H_FLOW)/final/$(DESIGN).gds $(H)/$(DESIGN).views.sdc flow/handoff.tcl \
 	flow/bump_pins.tcl flow/settings/pdn.tcl scripts/bump_sources.tcl
 
-$(H)/$(DESIGN).views.sdc: constraints/func.sdc
+$(H)/$(DESIGN).views.sdc: $(H_CONSTRAINTS)/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 $(H)/$(DESIGN).%.lib $(H)/$(DESIGN).%.spef: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
-	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=$* \
+	STAGE_IN=$(H_FLOW)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_CORNER=$* \
 	HANDOFF_SDC=$(H)/$(DESIGN).views.sdc $(PNR_RUN) flow/handoff.tcl > $(@D)/log_$*.txt 2>&1 \
 	|| { tail -40 $(@D)/log_$*.txt; exit 1; }
 
 $(H)/$(DESIGN).v $(H)/$(DESIGN).lef: $(H)/$(DESIGN).slow.lib
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
-$(H)/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
+$(H)/$(DESIGN).gds: $(H_FLOW)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The mode constraints are read on the final database and the hand-off
 # parasitics, and written with their port references resolved.
-$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
+$(H)/func.sdc $(H)/shift.sdc: $(H)/%.sdc: $(H_CONSTRAINTS)/%.sdc flow/handoff_sdc.tcl \
 		$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN).$(corner).spef)
-	STAGE_IN=$(B)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_MODE=$* \
+	STAGE_IN=$(H_FLOW)/final/$(DESIGN).odb STAGE_OUT=$(@D) HANDOFF_MODE=$* HANDOFF_SDC_DIR=$(H_CONSTRAINTS) \
 	$(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/log_$*_sdc.txt 2>&1 \
 	|| { tail -40 $(@D)/log_$*_sdc.txt; exit 1; }
 	@grep '^handoff_sdc:' $(@D)/log_$*_sdc.txt
 
-$(H)/scan_chains.txt: $(B)/stitch/scan_chains.txt
+$(H)/scan_chains.txt: $(H_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -249,4 +263,4 @@ $(B)/picture/$(DESIGN).png: $(B)/picture/inputs.sha
 picture: $(B)/picture/$(DESIGN).png
 
 clean:
-	rm -rf $(B) $(H)
+	rm -rf $(B) build/handoff build/handoff_1.0 build/throttle

@@ -10,7 +10,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set mode     $::env(HANDOFF_MODE)
 set out_dir  $::env(STAGE_OUT)
-set sdc_file constraints/$mode.sdc
+set sdc_dir  constraints
+if {[info exists ::env(HANDOFF_SDC_DIR)]} { set sdc_dir $::env(HANDOFF_SDC_DIR) }
+set sdc_file $sdc_dir/$mode.sdc
 
 # =============================================================================
 # Technology and cells
