@@ -85,6 +85,17 @@ proc reconnect {iterm net} {
     touch $net
 }
 
+# Flops whose outputs have little setup slack in the release, read on its
+# own extracted wires, never feed a new scan link.
+foreach corner $stage_corners { read_spef -corner $corner $::env(ECO_START_SPEF) }
+set tight_flops [dict create]
+foreach pin [get_pins -hierarchical */QN] {
+    if {[get_property $pin slack_max] < $link_slack} {
+        dict set tight_flops [get_full_name [get_property $pin instance]] 1
+    }
+}
+puts "eco: [dict size $tight_flops] flops have less than $link_slack ps of slack at their outputs"
+
 # Registers of the release by RTL name
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -388,9 +399,10 @@ foreach inst $new_insts {
 # =============================================================================
 # Clock pins on existing leaves
 # =============================================================================
-# A new flop joins the nearest leaf net of its clock's tree that drives
-# flops directly and reaches the clock port through buffers alone, so that it
-# is never behind a clock gate.
+# A new flop joins the nearest leaf net of its clock's tree: a net that
+# drives flops and nothing but flops, and reaches the clock port through
+# buffers alone, so that the flop is neither behind a clock gate nor on a
+# branch above the leaves.
 proc clock_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -408,6 +420,13 @@ foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set flops_only 1
+    foreach load [loads_of $net] {
+        if {![regexp {^SDF} [[[$load getInst] getMaster] getName]] || [[$load getMTerm] getName] ne "CLK"} {
+            set flops_only 0
+        }
+    }
+    if {!$flops_only || [llength [loads_of $net]] == 0} continue
     set clock [clock_root $net]
     if {$clock eq ""} continue
     lappend leaves [list $net $clock {*}[center [$driver getInst]]]

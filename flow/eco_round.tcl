@@ -44,10 +44,29 @@ foreach name $start_cells {
 }
 
 # Repair reaches only the nets that the ECO touches: a net between release
-# cells alone had its margin judged in the release and keeps its wires.
+# cells alone had its margin judged in the release and keeps its wires. The
+# exception is the data input of a release flop on a clock leaf that gained
+# new sinks, which now sees its clock a little later.
+set moved_clock [dict create]
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set gained 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $kept_set [$iterm getInst]]} { set gained 1 }
+    }
+    if {!$gained} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $kept_set $inst] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        foreach pin {D SI} {
+            set data [[$inst findITerm $pin] getNet]
+            if {$data ne "NULL"} { dict set moved_clock $data 1 }
+        }
+    }
+}
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $moved_clock $net]} continue
     set release_only 1
     foreach iterm [$net getITerms] {
         if {![dict exists $kept_set [$iterm getInst]]} {
@@ -59,7 +78,7 @@ foreach net [$block getNets] {
 }
 foreach inst $kept { $inst setDoNotTouch 1 }
 foreach net $held_nets { $net setDoNotTouch 1 }
-puts "eco round: [llength $kept] release cells and [llength $held_nets] release nets held"
+puts "eco round: [llength $kept] release cells and [llength $held_nets] release nets held, [dict size $moved_clock] nets on clock leaves with new sinks free"
 set before {}
 foreach inst [$block getInsts] { dict set before $inst [[$inst getMaster] getName] }
 

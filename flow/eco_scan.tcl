@@ -174,18 +174,32 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A flop that feeds a new scan link has slack at its output in the release
+# and does not drive a port through buffers, since the link's wire slows it.
+proc drives_port {net depth} {
+    if {[$net getBTermCount] > 0} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [drives_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc feeds_links {inst} {
-    global loop_register
+    global tight_flops
     if {[regexp {^DLL} [[$inst getMaster] getName]]} { return 0 }
-    set leaf [lindex [split [base_name [$inst getName]] .] end]
-    return [expr {![string match $loop_register $leaf]}]
+    if {[dict exists $tight_flops [$inst getName]]} { return 0 }
+    return [expr {![drives_port [[$inst findITerm QN] getNet] 4]}]
 }
 
 # Tail of the head chain leaves
 if {$handed > 0} {
     set chain_elements($head_chain) $kept
     set tail [lindex $kept end 0]
-    if {![feeds_links $tail]} { error "eco scan: chain $head_chain would end on loop flop [$tail getName]" }
+    if {![feeds_links $tail]} { error "eco scan: chain $head_chain would end on [$tail getName], whose output is tight" }
     lassign [chain_output $head_chain] consumer driver
     move_output $head_chain [[$tail findITerm QN] getNet]
     puts [format "eco scan: chain %d now ends on %s, %.1f um from its output" $head_chain [base_name [$tail getName]] \
@@ -194,8 +208,7 @@ if {$handed > 0} {
 
 # Each unit goes between two neighbouring flops of a chain that has room, at
 # the link that grows least, so that no flop drives a long new scan wire.
-# A loop flop never feeds a new link, because its output is on the wakeup
-# path. Every chain must end within one flop of the longest.
+# Every chain must end within one flop of the longest.
 set remaining 0
 foreach unit $units { incr remaining [llength $unit] }
 set moves {}

@@ -13,6 +13,7 @@ ECO_FLOW     = $(ECO_DIR)/flow
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_START    = build/flow/eco_shift/phlox_iq.odb
 ECO_CHAINS   = build/flow/stitch/scan_chains.txt
+ECO_SPEF     = build/flow/eco_shift/phlox_iq.spef
 ECO_FROZEN   = build/flow/synth/phlox_iq.v
 
 # Registers of release 1.0 whose next state the change redefines, besides the
@@ -87,15 +88,15 @@ $(ECO_FLOW)/cones/cones.tcl: $(ECO_FLOW)/synth/phlox_iq.v $(ECO_FROZEN) scripts/
 # and shift, with every release cell still locked.
 # Release 1.0's final database is its last ECO round, which the GDS stage
 # only copies; its chain file comes with it.
-$(ECO_CHAINS): $(ECO_START)
+$(ECO_CHAINS) $(ECO_SPEF): $(ECO_START)
 	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
 
-$(ECO_FLOW)/patch/inputs.sha: $(ECO_START) $(ECO_CHAINS) $(ECO_FLOW)/cones/cones.tcl flow/eco_patch.tcl \
-		flow/eco_scan.tcl $(ECO_ROUND_INPUTS) FORCE
+$(ECO_FLOW)/patch/inputs.sha: $(ECO_START) $(ECO_CHAINS) $(ECO_SPEF) $(ECO_FLOW)/cones/cones.tcl flow/eco_patch.tcl \
+		flow/eco_scan.tcl flow/settings/eco.tcl $(ECO_ROUND_INPUTS) FORCE
 	$(call stamp)
 
 $(ECO_FLOW)/patch/phlox_iq.odb: $(ECO_FLOW)/patch/inputs.sha
-	$(call run_pnr,flow/eco_patch.tcl,$(ECO_START),ECO_CONES=$(ECO_FLOW)/cones/cones.tcl ECO_CHAINS_IN=$(ECO_CHAINS))
+	$(call run_pnr,flow/eco_patch.tcl,$(ECO_START),ECO_CONES=$(ECO_FLOW)/cones/cones.tcl ECO_CHAINS_IN=$(ECO_CHAINS) ECO_START_SPEF=$(ECO_SPEF))
 	@cat $(@D)/summary.txt $(@D)/eco_summary.txt
 
 $(ECO_FLOW)/eco/inputs.sha: $(ECO_FLOW)/patch/phlox_iq.odb $(ECO_ROUND_INPUTS) FORCE
