@@ -12,10 +12,13 @@ CHECK_CTS     = build/flow/cts/phlox_iq.def
 CHECK_PLACE   = build/flow/place/phlox_iq.def
 CHECK_NETLIST = build/flow/synth/phlox_iq.v
 IR_LABEL     ?=
-CHECK_HANDOFF = build/handoff
+# The hand-off views of release 1.1, or with HANDOFF_RELEASE=1.0 those of
+# release 1.0, with the constraints that each was written from
+CHECK_HANDOFF = $(if $(filter 1.0,$(HANDOFF_RELEASE)),build/handoff_1.0,build/handoff)
+CHECK_HANDOFF_SDC = $(if $(filter 1.0,$(HANDOFF_RELEASE)),constraints,build/throttle/src/tree/constraints)
 
 .PHONY: checks check-clocks check-slvt check-util util-report ir-maps check-xprop \
-	check-handoff check-handoff-sdc check-handoff-lef
+	check-handoff check-handoff-sdc check-handoff-lef port-timing
 
 # =============================================================================
 # Clock arrival window at SS
@@ -71,12 +74,20 @@ HANDOFF_LEF_BREAK ?=
 
 check-handoff-sdc:
 	PNR_RUN='$(PNR_RUN)' tclsh tests/handoff_sdc/handoff_sdc.tcl -handoff $(CHECK_HANDOFF) \
-		-work $(CHECKS_OUT)/handoff_sdc $(if $(HANDOFF_SDC_BREAK),-break $(HANDOFF_SDC_BREAK))
+		-constraints $(CHECK_HANDOFF_SDC) -work $(CHECKS_OUT)/handoff_sdc $(if $(HANDOFF_SDC_BREAK),-break $(HANDOFF_SDC_BREAK))
 
 check-handoff-lef:
 	tclsh tests/handoff_lef/handoff_lef.tcl -lef $(CHECK_HANDOFF)/phlox_iq.lef $(if $(HANDOFF_LEF_BREAK),-break $(HANDOFF_LEF_BREAK))
 
 check-handoff: check-handoff-lef check-handoff-sdc
+
+# Port timing table of the integration notes, from the SS model and the mean
+# clock arrivals that its session printed
+CHECK_ARRIVAL = $$(sed -n 's/^mean arrival of $(1) at slow: \(.*\) ps$$/\1/p' $(CHECK_HANDOFF)/log_slow.txt)
+
+port-timing:
+	python3 scripts/port_timing.py $(CHECK_HANDOFF)/phlox_iq.slow.lib \
+		--clk-arrival "$(call CHECK_ARRIVAL,clk)" --pclk-arrival "$(call CHECK_ARRIVAL,pclk)"
 
 # =============================================================================
 # All that applies to what is built

@@ -7,7 +7,9 @@
 # The routed layout is timed with its extracted parasitics. With -inject sram
 # the read clock of one SRAM is moved onto the clk port net after the layout
 # is read, and with -inject pclk the clock pin of one APB register onto the
-# pclk port net; the check must then fail.
+# pclk port net; the check must then fail. -sinks takes triples of instance
+# pattern, clock and count: exactly that many registers of the layout must
+# match each pattern, and every one of them must be a sink of that clock.
 
 # =============================================================================
 # Targets, in ps after the clk port
@@ -48,6 +50,7 @@ if { [info commands ord::get_db_block] eq "" } {
   set options(-sdc)    [file join $root constraints func.sdc]
   set options(-work)   [file join $root build checks clock_window]
   set options(-inject) ""
+  set options(-sinks)  ""
   foreach { option value } $argv {
     if { ![info exists options($option)] || $value eq "" } {
       fail "unknown option $option"
@@ -95,6 +98,15 @@ if { [info commands ord::get_db_block] eq "" } {
   if { $options(-inject) ni {"" sram pclk} } {
     fail "unknown injection $options(-inject)"
   }
+  if { [catch { llength $options(-sinks) } length] || $length % 3 != 0 } {
+    fail "-sinks takes triples of pattern, clock and count"
+  }
+  foreach { sink_pattern sink_clock sink_count } $options(-sinks) {
+    if { $sink_clock ni {clk pclk} || ![string is integer -strict $sink_count] || $sink_count < 1 } {
+      fail "-sinks entry $sink_pattern $sink_clock $sink_count is not a pattern, clk or pclk, and a count"
+    }
+  }
+  set ::env(CLOCK_WINDOW_SINKS) $options(-sinks)
   set log [file join $options(-work) openroad.log]
   set status [catch { exec openroad -no_init -no_splash -exit -threads 2 [info script] >& $log } message]
   set stream [open $log]
@@ -317,6 +329,41 @@ if { [llength $unclocked] > 0 } {
 }
 
 # =============================================================================
+# Named sinks
+# =============================================================================
+set sink_groups {}
+if { [info exists ::env(CLOCK_WINDOW_SINKS)] } {
+  set sink_groups $::env(CLOCK_WINDOW_SINKS)
+}
+set named {}
+foreach { sink_pattern sink_clock sink_count } $sink_groups {
+  set matched {}
+  set elsewhere {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isSequential] || [gates_clock $inst] } {
+      continue
+    }
+    set name [$inst getName]
+    if { ![string match $sink_pattern $name] } {
+      continue
+    }
+    if { [dict exists $register_arrivals($sink_clock) $name] } {
+      dict set matched $name [dict get $register_arrivals($sink_clock) $name]
+    } else {
+      lappend elsewhere $name
+    }
+  }
+  lappend named [list $sink_pattern $sink_clock $sink_count $matched]
+  if { [dict size $matched] + [llength $elsewhere] != $sink_count } {
+    fault "[expr { [dict size $matched] + [llength $elsewhere] }] registers match $sink_pattern, not $sink_count"
+  }
+  if { [llength $elsewhere] > 0 } {
+    fault "[llength $elsewhere] registers matching $sink_pattern are no $sink_clock sinks: [lrange $elsewhere 0 2]"
+  }
+}
+
+# =============================================================================
 # Port registers
 # =============================================================================
 set groups {}
@@ -374,6 +421,10 @@ foreach name {dispatch credit issue south} {
 }
 lappend lines [summary_line "all" $all]
 lappend lines [summary_line "pclk registers" $apb_registers]
+foreach entry $named {
+  lassign $entry sink_pattern sink_clock sink_count matched
+  lappend lines "[summary_line "named $sink_clock sinks" $matched]  $sink_pattern"
+}
 lappend lines [format "  clk: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), window %.0f to %.0f ps" \
                  $latest $window_late $skew $skew_limit $window_early $window_late]
 lappend lines [format "  pclk: insertion %.1f ps, skew %.1f ps (limit %.0f)" $apb_latest $apb_skew $apb_skew_limit]

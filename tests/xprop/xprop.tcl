@@ -5,6 +5,8 @@
 # The simulator command comes from the environment (SIM_RUN, set by make) and
 # gets only source files and plusargs. With -break 1 the harness leaves one
 # valid input unknown for a cycle after reset, and the run must then fail.
+# -rtl names the folder of the RTL and -sram the SRAM model, so that a patched
+# copy can be run.
 
 proc fail { message } {
   puts "xprop: FAIL, $message"
@@ -15,6 +17,8 @@ set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname $here]]
 
 set options(-netlist) ""
+set options(-rtl)     ""
+set options(-sram)    [file join $root model fakeregfile_32x46.sv]
 set options(-work)    [file join $root build checks xprop]
 set options(-break)   0
 foreach { option value } $argv {
@@ -40,24 +44,31 @@ if { ![info exists ::env(FLOW_HOME)] } {
 set kit_models [file join $::env(FLOW_HOME) platforms asap7 verilog stdcell]
 
 set design_files {}
+if { $options(-netlist) ne "" && $options(-rtl) ne "" } {
+  fail "give -rtl or -netlist, not both"
+}
 if { $options(-netlist) eq "" } {
   set label rtl
-  set packages [lsort [glob -nocomplain -directory [file join $root rtl] *_pkg.sv]]
+  set rtl_dir [file join $root rtl]
+  if { $options(-rtl) ne "" } {
+    set rtl_dir [file normalize $options(-rtl)]
+  }
+  set packages [lsort [glob -nocomplain -directory $rtl_dir *_pkg.sv]]
   set modules {}
-  foreach path [lsort [glob -nocomplain -directory [file join $root rtl] *.sv]] {
+  foreach path [lsort [glob -nocomplain -directory $rtl_dir *.sv]] {
     if { $path ni $packages } {
       lappend modules $path
     }
   }
   set design_files [concat $packages $modules]
   if { [llength $modules] == 0 } {
-    fail "no RTL in [file join $root rtl]"
+    fail "no RTL in $rtl_dir"
   }
 } else {
   set label netlist
   set design_files [list [file normalize $options(-netlist)]]
 }
-set sram_model [file join $root model fakeregfile_32x46.sv]
+set sram_model [file normalize $options(-sram)]
 set harness    [file join $here xprop_tb.sv]
 foreach path [concat $design_files [list $sram_model $harness]] {
   if { ![file isfile $path] } {
