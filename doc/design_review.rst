@@ -155,4 +155,90 @@ W3    A write enable that settles late    medium    The gate's latch holds the  
                                                     a clock gating check.
 ====  ==================================  ========  ================================  ==============================
 
+Review of the issue throttle (release 1.1)
+==========================================
+
+The issue throttle of release 1.1 and the ECO that builds it on release
+1.0's routed database (specification, sections 16 and 17) were reviewed in
+the same way before the ECO's design work, against the requirements and
+release 1.0's specification. The review found five serious cases and three
+lesser ones, listed below. The bench runs named here are those of release
+1.1's testbench.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+E1    ``LIMIT`` crossed as a write        serious   ``LIMIT`` crosses as a level,     ``+test=core_reset`` and
+      event, a request toggle. After a              qualified by a stable bit on      ``+test=apb_reset`` (each
+      core reset alone the capture                  ``pclk`` that is cleared around   reset alone with ``LIMIT`` 5
+      register is 0 and no new request              every change, by a write or by    in mid-traffic, the pattern
+      arrives, so ``THROTTLE`` reads 5              the APB reset, and synchronized.  checked from the first grant
+      while the core issues unthrottled.            The core reloads its capture      after it, a write during each
+      After an APB reset alone the                  register in every cycle in which  reset), ``+test=apb`` (the
+      register reads 0 while the core               the bit is set. A core reset      window of every write, no
+      keeps throttling at 5. A write                clears the register, and it       third limit)
+      during a core reset is lost.                  holds ``LIMIT`` again from *r* +
+                                                    3, before the first possible
+                                                    grant.
+E2    Copying the fan-in cones of         serious   The patch point is each queue's   the ECO's run record (cells
+      changed registers. The port enable            enable net, cut at the queue's    added, removed and resized,
+      reaches select only through the               input and passed through one new  none in the select logic),
+      160 eligible flops, whose next                AND gate. Cones are copied only   equivalence with the patched
+      state changes, so their cones (the            for the new registers and the     RTL in the ECO's sign-off run
+      age-matrix select, about 6,400                APB read data and decode, and
+      cells of the loop) are copied and             equivalence proves the rest.
+      re-placed. If they are not counted
+      as changed, the throttle bits'
+      only reader is never copied and
+      the sweep deletes them.
+E3    A throttle bit registered in *c* −  serious   The bit for cycle *c* is          ``+test=directed`` (at every
+      1 masks select only in *c* + 1,               computed in *c* − 2 and           ``LIMIT`` 0 to 7 and on every
+      because the eligible flops sample             registered, and ANDed with the    port no grant in a throttled
+      the enable a cycle ahead. With                synchronized ``PORT_EN`` bit at   cycle and a grant in every
+      ``LIMIT`` 1, port 0 grants in *r*             the queue's input. The BIST       unthrottled one under
+      + 8 and stops in *r* + 9. Driving             start check keeps the plain       saturating operand-ready
+      the request gates directly instead            synchronized ``PORT_EN``.         traffic), ``+test=bist`` (a
+      would put a net of 20 loads at the                                              BIST start with ``PORT_EN``
+      head of the loop.                                                               0x01 and ``LIMIT`` 7 refused)
+E4    The capture flops of the new        serious   The ECO's shift constraints add   the ECO's sign-off run (slack
+      crossing keep a ``pclk`` hold                 the D pins of the synchronizer's  in both modes, the crossing's
+      check in ``shift``, where the pclk            first flop and of the capture     one-period bound met)
+      tree is about 250 ps shorter. The             register to the crossing
+      shift ECO round fills the paths               captures whose ``pclk`` hold
+      with delay cells, which break the             check is dropped.
+      functional bound of one core
+      period, as in run r07.
+E5    The four new ``pclk`` flops cannot  serious   The ``pclk`` flops join the head  the floorplan and scan check
+      go into the nearest ``clk``                   of chain 10 ahead of its lockup   on the ECO's layout, the scan
+      chains, where they would race the             latch. Chain 10 passes two        shift through all 16 chains on
+      next flop in shift, and the                   ``clk`` flops from its tail to    its final netlist
+      floorplan check allows ``pclk``               neighbouring chains, and the new
+      flops only at the head of the                 ``clk`` flops go to chains by
+      chain with the lockup latch,                  length, which gives 13 chains of
+      before it. That chain, chain 10,              752 and 3 of 751.
+      then holds 754 flops against 751
+      or 752 in the others, and the
+      chains are no longer within one
+      flop.
+E6    The bound at ``LIMIT`` *n* of 4 +   lesser    The specification derives the     ``+test=latency`` (the longest
+      *n* cycles is short on ports 2 and            bound of each port at every       dispatch-to-issue time of each
+      3. With ``LIMIT`` 1, port 2                   limit (section 16.5). With two    port measured at every
+      throttled in *t* + 2 and a                    multiplies ahead port 2 reaches   ``LIMIT`` against the
+      multiply granted in *t* + 1, the              6 + *n* cycles, and with a        specification's bound),
+      reservation skips the micro-op in             divide ahead port 3 reaches 5 +   ``+test=muldiv`` (the
+      *t* + 3 and it issues in *t* + 6.             *n*, for *n* up to 4.             starvation rule on port 2 with
+                                                                                      throttling)
+E7    At ``LIMIT`` 3 or more the          lesser    The requirements' latency and     specification, section 16.5,
+      six-cycle bound of the                        throughput hold at ``LIMIT`` 0,   and the release 1.1 note of
+      requirements cannot hold.                     the power-on value. The           the integration notes
+                                                    specification and the release
+                                                    note state what holds at *n* >
+                                                    0.
+E8    The ECO round locks only cells      lesser    Every release 1.0 cell is         the frozen placement item of
+      whose size is unchanged, so a                 locked, resized ones included,    the ECO's sign-off run
+      release 1.0 cell that a repair                and repairs resize in place.
+      resizes can move, which the frozen
+      placement counts.
+====  ==================================  ========  ================================  ==============================
+
 The layout runs named in the tables are recorded in runs/.

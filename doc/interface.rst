@@ -38,6 +38,9 @@ issued        shown on ``iss_`` of its port (cycle I, two cycles after the
               grant)
 younger       index *A* is younger than flush index *F* when (*A* − *F*)
               mod 256 lies in 1 to 128
+throttled     at release 1.1, kept from granting in a cycle by the issue
+              throttle (section 4.5). A throttled port counts as disabled
+              in that cycle.
 ============  ============================================================
 
 Ports
@@ -194,7 +197,9 @@ Port              Dir   Width   Meaning
 At power-up both resets must be asserted together, and ``presetn`` must have
 acted for at least three ``pclk`` edges before ``rst_n`` is released. The port
 enables live in the APB domain, so a core that leaves reset before the APB
-reset has acted sees unknown enables.
+reset has acted sees unknown enables. At release 1.1 every assertion of
+``presetn`` must be sampled low at two ``pclk`` edges or more, so that
+``THROTTLE`` returns to 0 (section 6.4).
 
 Timing in cycles
 ================
@@ -288,7 +293,8 @@ the oldest requesting micro-op that does not broadcast. In a cycle in which the
 reservation skips the oldest requesting micro-op of the port, the port grants
 no multiply (port 2) or divide (port 3) either. The skipped micro-op, while it
 stays the oldest requesting micro-op and its port stays enabled, is granted
-within two cycles.
+within two cycles. At release 1.1 the two cycles count only cycles in which
+the port is enabled and not throttled.
 
 Port 3 grants no divide in *g* + 1 to *g* + 19 after a divide granted in *g*,
 so the next divide is granted in *g* + 20 at the earliest. While the divider is
@@ -375,8 +381,9 @@ unmapped address                                             any           1 cyc
 any transfer during the APB reset                            any           none            ``apb_pready`` stays low
 ===========================================================  ============  ==============  ==============================================
 
-The APB side sees a change of the core's reset state within 3 ``pclk``
-cycles. A change of ``BIST_STATUS`` or ``ERROR`` in the core is visible to a
+At release 1.1 a ``THROTTLE`` access behaves as a ``PORT_EN`` access, in
+any core state. The APB side sees a change of the core's reset state within
+3 ``pclk`` cycles. A change of ``BIST_STATUS`` or ``ERROR`` in the core is visible to a
 read whose access phase starts 3 ``pclk`` cycles later.
 
 Port budgets
@@ -385,6 +392,21 @@ Port budgets
 The external delays of every port, counted from the mean clock arrival, are
 the specification's targets and are listed in the *Phlox-IQ Specification*,
 section 15.4.
+
+Throttled ports
+---------------
+
+At release 1.1 a port can be throttled in some cycles (section 4.5). The
+timing of this section holds for every cycle in which the port is
+unthrottled, and a throttled cycle counts as one in which the port is
+disabled. A micro-op that would be granted in a throttled cycle is granted
+in its port's next cycle that allows it, so a dependent is granted in the
+cycle after its producer's grant only if its port is unthrottled in that
+cycle. Dispatch, wakeup, credits, flushes and the multiply and divide
+broadcasts keep their timing. The longest time from dispatch to issue of
+each port, and the throughput bound, are given for every limit in the
+*Phlox-IQ Specification*, section 16.5. At ``LIMIT`` 0 every figure of this
+section is that of release 1.0.
 
 Registers
 =========
@@ -403,6 +425,7 @@ Address         Name              Access  Reset         Contents
 0x008           ``BIST_STATUS``   R       0             BIST busy, done, refused and fail bits
 0x00C           ``ERROR``         RW1C    0             sticky dispatch errors
 0x010           ``ID``            R       0x5048_1401   identity, at ``ENTRIES`` 20
+0x014           ``THROTTLE``      RW      0             issue limit, release 1.1
 0x100 + 4\ *p*  ``ISSUED_``\ *p*  R       0             micro-ops issued on port *p* (*p* = 0 to 7)
 0x120           ``DISPATCHED``    R       0             slots allocated
 0x124           ``TRAINED``       R       0             ``train_valid`` bits set
@@ -410,7 +433,9 @@ Address         Name              Access  Reset         Contents
 0x12C           ``DROPPED``       R       0             slots dropped in D1, for any reason
 ==============  ================  ======  ============  ===========================================
 
-Every other address is unmapped, including any with bits 1:0 not zero.
+At release 1.0 address 0x014 is unmapped. At release 1.1 it holds
+``THROTTLE``, and ``ID`` resets to 0x5048_1402. Every other address is
+unmapped, including any with bits 1:0 not zero.
 Writes to ``BIST_STATUS``, ``ID`` and the counters end with an error and have
 no effect, and ``BIST_CTRL`` reads 0.
 
@@ -435,13 +460,16 @@ Register         Bits    Field              Access  Meaning
 ``ERROR``        2       ``QUEUE_FULL``     RW1C    a slot named a queue with no free entry
 ``ID``           31:16   ``MAGIC``          R       0x5048
 ``ID``           15:8    ``ENTRIES``        R       entries in each queue
-``ID``           7:0     ``VERSION``        R       0x01
+``ID``           7:0     ``VERSION``        R       0x01, and 0x02 at release 1.1
+``THROTTLE``     2:0     ``LIMIT``          RW      the number *n* of ports throttled in each cycle, 0 to 7
+                                                    (section 4.5). At 0 no port is throttled.
 counters         31:0    ``COUNT``          R       event count, wraps at 2\ :sup:`32`
 ===============  ======  =================  ======  ============================================================
 
 Counters and errors live in the core domain and are cleared by a core reset.
 ``BIST_STATUS`` is core state too and reads 0 after a core reset. ``PORT_EN``
-lives in the APB domain and keeps its value through a core reset.
+lives in the APB domain and keeps its value through a core reset, and so does
+``THROTTLE``.
 
 Counter events
 --------------
@@ -467,7 +495,8 @@ Crossings
 
 Writes reach the core through synchronizers, with the delays below. A ``clk``
 cycle *w* is the one in which the ``pclk`` edge that ends the write's access
-phase falls.
+phase falls, and *w*\ :sub:`s` the one in which the next ``pclk`` edge falls.
+At 10 ns and 847 ps *w*\ :sub:`s` is *w* + 11 or *w* + 12.
 
 ==============  ============================================================
 Write           Effect in the core
@@ -478,7 +507,29 @@ Write           Effect in the core
 ``ERROR``       the written bits clear in the core by *w* + 4, and a read
                 whose access phase starts 4 ``pclk`` cycles after the write
                 shows the clear
+``THROTTLE``    release 1.1, the new limit governs the throttle from a cycle
+                in *w*\ :sub:`s` + 5 to *w*\ :sub:`s` + 6 on (*w* + 16 to
+                *w* + 18 at 10 ns and 847 ps), and the old one until then.
+                No other value governs in between.
 ==============  ============================================================
+
+Issue throttle
+--------------
+
+At release 1.1 ``THROTTLE`` holds a limit *n*, and in every cycle *n* of the
+eight ports are throttled. Let phase(*c*) be (*c* − *r*) mod 8, with *r* the
+first cycle after a core reset (section 6.1), and *L*\ (*c*) the limit that
+the core holds in cycle *c*. Port *p* is throttled in cycle *c* when
+(phase(*c*) + *p*) mod 8 < *L*\ (*c* − 2). *L* is 0 after a core reset until
+*r* + 2 and then takes ``LIMIT`` (section 6.4). It follows writes as section
+4.4 gives and the APB reset as section 6.4 gives. While *L* is constant, exactly
+*n* ports are throttled in every cycle, and each port in *n* consecutive
+cycles of every eight. At ``LIMIT`` 0 no port is ever throttled.
+
+A throttled port behaves in that cycle as a disabled port (section 5.3). A
+port grants only in a cycle in which it is enabled by ``PORT_EN`` and not
+throttled. The pattern counts all eight ports, enabled or not. The BIST
+start check sees ``PORT_EN`` alone (section 5.6).
 
 Outcomes where requests meet
 ============================
@@ -568,6 +619,14 @@ a port disabled                                                            Its q
 ``PORT_EN`` written mid-traffic                                            From the cycle in which the new value governs select
                                                                            (section 4.4), the port stops or starts granting. A micro-op
                                                                            granted before still issues two cycles after its grant.
+a port throttled (release 1.1)                                             In that cycle it behaves as a disabled port, whatever
+                                                                           ``PORT_EN`` holds.
+a reserved cycle that is also throttled (release 1.1)                      The port grants nothing. A micro-op that the reservation
+                                                                           skips is granted within two of its port's unthrottled cycles.
+``THROTTLE`` written mid-traffic (release 1.1)                             From the cycle in which the new limit governs (section 4.4),
+                                                                           the new set of ports is throttled. The phase runs on. A
+                                                                           micro-op granted before still issues two cycles after its
+                                                                           grant.
 =========================================================================  ============================================================
 
 Flush against each stage
@@ -666,13 +725,15 @@ a BIST start during a core reset                                   The write end
                                                                    seen, and the start is lost. Neither ``BUSY`` nor
                                                                    ``REFUSED`` is set.
 an APB reset while BIST runs                                       The march goes on to its end. ``PORT_EN`` returns to 0xFF.
+                                                                   At release 1.1 ``LIMIT`` returns to 0.
 a core reset while BIST runs                                       The march stops, and ``BIST_STATUS`` reads 0.
 an APB register access during a core reset                         ``PORT_EN`` and ``ID`` accesses complete normally, and a
                                                                    ``PORT_EN`` write reaches the core after the reset. Accesses
                                                                    to ``BIST_CTRL``, ``BIST_STATUS`` and ``ERROR`` end at once
                                                                    with ``apb_prdata`` 0 and ``apb_pslverr`` 1 once the reset
                                                                    is seen, and have no effect. Within 3 ``pclk`` cycles of the
-                                                                   reset's start or end either outcome may occur.
+                                                                   reset's start or end either outcome may occur. At release
+                                                                   1.1 ``THROTTLE`` accesses complete normally too.
 a counter read during a core reset                                 It ends at once with ``apb_prdata`` 0 and ``apb_pslverr`` 1.
 a core reset during a counter read                                 The read ends with ``apb_prdata`` 0 and ``apb_pslverr`` 1
                                                                    within 3 ``pclk`` cycles of the core's internal reset, or
@@ -682,6 +743,13 @@ a counter read within 3 ``pclk`` cycles after the core reset ends  It ends eithe
                                                                    is free.
 an APB reset during a counter read                                 The read is abandoned on both sides. The next read returns a
                                                                    fresh snapshot.
+a BIST start with a nonzero ``LIMIT`` (release 1.1)                The throttle does not count as disabling a port, so a start
+                                                                   with ``PORT_EN`` 0x01 and ``LIMIT`` 7 is refused.
+a ``THROTTLE`` read after a write (release 1.1)                    It returns the written value at once. The core takes the
+                                                                   value up within the window of section 4.4.
+two ``THROTTLE`` writes in a row (release 1.1)                     The limits govern in write order, each within its own window.
+                                                                   A value whose access phase is followed at once by the setup
+                                                                   phase of another ``THROTTLE`` write may never govern.
 =================================================================  ============================================================
 
 Resets
@@ -746,6 +814,33 @@ APB counter read after a core reset  served normally when its access phase start
                                      cycles or more after *r*, and returns the events since *r*
 ===================================  ============================================================
 
+The throttle through each reset
+-------------------------------
+
+At release 1.1 each reset alone acts on the throttle as follows, in the
+cycle terms of sections 6.1 and 6.2.
+
+A core reset alone keeps ``LIMIT`` and restarts the phase, so that
+phase(*r*) is 0. The core holds limit 0 until *r* + 2, so no port is
+throttled before *r* + 5, and from *r* + 5 on the throttle follows
+``LIMIT``. A sender that keeps to its credits has its first grant in
+*r* + 11 at the earliest, so every grant after the reset follows the
+register. A ``THROTTLE`` access during the core reset completes normally,
+and a limit written with *w*\ :sub:`s` before *r* governs from *r* + 5. A
+write with *w*\ :sub:`s` in *r* or later governs from its own window of
+section 4.4, and limit 0 governs until then.
+
+An APB reset alone returns ``LIMIT`` to 0 when ``presetn`` is sampled low at
+two edges or more (*E* ≥ *A* + 2), as section 2.9 requires. After a single
+edge ``LIMIT`` may keep its value, and the core follows whichever value the
+register holds. The core keeps its old limit through the APB reset, and the
+phase runs on. Let *w*\ :sub:`s` be the ``clk`` cycle in which the ``pclk``
+edge that ends *E* + 2 falls. Limit 0 then governs from a cycle in
+*w*\ :sub:`s` + 5 to *w*\ :sub:`s` + 6 on, as after a write. If a
+``THROTTLE`` write is under way in *E* + 2, limit 0 may never govern, and the
+written limit governs within that write's window. ``THROTTLE`` reads 0 in
+the first transfer after the reset.
+
 Properties that always hold
 ===========================
 
@@ -762,3 +857,6 @@ The testbench checks the following properties in every run.
   requesting, except as section 3.3 allows.
 * ``credit_count``, ``iss_valid``, ``train_valid``, ``apb_pready`` and
   ``apb_pslverr`` are never unknown after the resets.
+* At release 1.1, no port is granted in a cycle in which it is throttled by
+  the rule of section 4.5, and while the limit is constant exactly *n* ports
+  are throttled in every cycle.
