@@ -23,6 +23,14 @@ the ``runs/signoff.csv`` of the release. Run r18 is the release run, from
 a clean checkout. The rows of r16 give the flow's slack, and those of r17
 and r18 the sign-off's.
 
+Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
+routed database. Runs r19 to r21 were the first ECO runs, on
+uncommitted stages, of which only some figures were noted (one record for
+the three). Run r22 made release
+1.1's layout, and its row gives the sign-off's slack from checks run on it
+alone. Run r23 is the whole sign-off of the ECO with ``--record``, and r24
+the release run from a clean checkout.
+
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
 run     commit       stage         WNS ps    TNS ns     hold ps   overflow  DRC    area um2
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
@@ -45,4 +53,9 @@ r15     5cb531f      IR only       n/a       n/a        n/a       n/a       n/a 
 r16     cee8ed1      shift ECO     +15.6     0.0        +11.7     0         0      13,672
 r17     cee8ed1      sign-off      +21.6     0.0        +9.9      0         0      13,550
 r18     7038b2a      release       +21.6     0.0        +9.9      0         0      13,550
+r19     n/a          ECO           -8.3      n/a        n/a       n/a       n/a    n/a
+r20     n/a          ECO           n/a       n/a        n/a       n/a       n/a    n/a
+r21     n/a          ECO           n/a       n/a        +7.5      n/a       n/a    n/a
+r22     2e640e8      ECO           +23.8     0.0        +9.7      0         0      13,569
+r23     3d0f1b1      sign-off      +23.8     0.0        +9.7      0         0      13,569
 ======  ===========  ============  ========  =========  ========  ========  =====  ========

@@ -16,3 +16,20 @@ phlox_iq,setup_slack_ns,0.021592
 phlox_iq,synth_cells,80829
 phlox_iq,timed_endpoints,51642
 phlox_iq,wire_length_um,836062
+phlox_iq_throttle,bench_cycles,1687
+phlox_iq_throttle,bench_uops_per_cycle,6
+phlox_iq_throttle,bench_virus_end_ns,190
+phlox_iq_throttle,bench_virus_start_ns,134
+phlox_iq_throttle,cell_area_um2,13568.7
+phlox_iq_throttle,core_area_um2,24748.1
+phlox_iq_throttle,die_area_um2,25474.8
+phlox_iq_throttle,excepted_endpoints,2649
+phlox_iq_throttle,exceptions,21
+phlox_iq_throttle,hold_slack_ns,0.00968
+phlox_iq_throttle,max_delays_ns,5.847
+phlox_iq_throttle,period_ns,0.847
+phlox_iq_throttle,power_mw,145.06
+phlox_iq_throttle,setup_slack_ns,0.023771
+phlox_iq_throttle,synth_cells,80456
+phlox_iq_throttle,timed_endpoints,51722
+phlox_iq_throttle,wire_length_um,839791
