@@ -8,10 +8,15 @@ Phlox-IQ integration notes
 ==============================
 
 Phlox-IQ is delivered as one hardened block, ``phlox_iq``, with the views
-that ``make handoff`` writes into ``build/handoff``. This note gives what the
-core's integrator needs beyond the interface document, *Phlox-IQ interface*.
-The block is signed off: the whole sign-off run of its final layout (run
-r17) ended SIGNOFF PASS, and section 9 lists what its figures rest on.
+that ``make handoff`` writes. This note gives what the core's integrator
+needs beyond the interface document, *Phlox-IQ interface*. Release 1.0 is
+signed off: the whole sign-off run of its final layout (run r17) ended
+SIGNOFF PASS, and section 9 lists what its figures rest on. Release 1.1
+adds the issue throttle as a functional ECO on that layout, and section 10
+is its release note. ``make handoff`` writes release 1.1's views into
+``build/handoff``, and ``make handoff HANDOFF_RELEASE=1.0`` writes release
+1.0's into ``build/handoff_1.0``. Sections 1 to 9 describe release 1.0 and
+hold for release 1.1 where section 10 names no difference.
 
 1. Views
 ========
@@ -216,3 +221,87 @@ The block is signed off (run r17). Its figures rest on the following.
   runs.
 - The SRAMs' read clocks run in every cycle, also in queues that issue
   nothing, because the read enable comes too late for a clock gate.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the issue throttle through which the chip's power manager
+limits issue below the power-virus level. Firmware writes the limit *n*
+into ``THROTTLE.LIMIT``, and in every cycle *n* of the eight ports are kept
+from granting, on a pattern that rotates over the ports. The register, the
+rule and the crossing are given in the interface document, sections 3.9,
+4.4, 4.5 and 6.4. The block was changed as a functional ECO on release
+1.0's routed database, so its outline, pins and the placement of every
+release 1.0 cell are unchanged (*Phlox-IQ Specification*, section 17).
+
+The changes that reach the integrator are listed below.
+
+==========================  ==================================================
+Item                        Release 1.1 against release 1.0
+==========================  ==================================================
+ports                       unchanged, names, widths, sides and layers alike
+LEF                         byte for byte release 1.0's
+``THROTTLE`` (0x014)        new, RW, ``LIMIT`` in bits 2:0, reset value 0;
+                            an unmapped address at release 1.0
+``ID``                      0x5048_1402, ``VERSION`` 0x02
+``presetn``                 every assertion must be sampled low at two
+                            ``pclk`` edges or more, so that ``LIMIT``
+                            returns to 0
+latency and throughput      as release 1.0 at ``LIMIT`` 0, the power-on value;
+                            at *n* > 0 as in the table below
+starvation rule             its two cycles count only cycles in which the
+                            port is enabled and not throttled
+timing views                rewritten from the ECO's layout; the port
+                            timing table below
+scan                        16 chains of 751 and 752 flops; the ``pclk``
+                            flops lead chain 10, ahead of its lockup latch
+==========================  ==================================================
+
+The requirements' bound of six cycles from dispatch to issue and their six
+micro-ops a cycle hold only at ``LIMIT`` 0. At a nonzero limit the longest
+time from dispatch to issue of an operand-ready micro-op that is the oldest
+ready in its queue, and the throughput bound, are those of the
+specification's section 16.5, repeated below. From ``LIMIT`` 3 on the bound
+of six cycles holds on no port. Firmware that needs the release 1.0
+guarantees must keep ``LIMIT`` at 0. The block's power figures and its
+IR drop sign-off are at ``LIMIT`` 0, the worst case.
+
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+``LIMIT`` *n*                      0     1     2     3     4     5     6     7
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+ports 0, 1 and 4 to 7, cycles      4     5     6     7     8     9     10    11
+port 2, cycles                     6     7     8     9     10    10    10    11
+port 3, cycles                     5     6     7     8     9     9     10    11
+throughput, micro-ops a cycle      6     6     6     5     4     3     2     1
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The port timing of release 1.1's SS model is given below, computed as in
+section 4 (``make port-timing``, from the views of run r22). The mean clock
+arrival at the registers is 319.6 ps for ``clk`` and 100.4 ps for
+``pclk``.
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 100.8, disp_pred_last   401.6        +61.6
+                              [4]
+load tags, input  465         setup -125.9, ld_tag[5]       628.3        +163.3
+flush, input      425         setup 11.4, flush_rob[2]      491.0        +66.0
+credits, output   340         631.9, credit_count[31]       478.1        +138.1
+issue, output     380         662.8, iss_valid[3]           445.7        +65.7
+training, output  425         611.8, train_valid[7]         499.2        +74.2
+APB, input        5,000       setup 1,104.2, apb_paddr[9]   8,770.4      +3,770.4
+APB, output       5,000       342.1, apb_prdata[28]         9,716.2      +4,716.2
+================  ==========  ============================  ===========  ==========
+
+Two rows moved by more than a picosecond. The APB inputs now also feed the
+``THROTTLE`` decode and the copied read-data cones, whose cells the ECO
+placed in free sites, so their setup time grew by 230 to 360 ps. The training outputs
+came 3.7 ps later at ``train_valid[7]`` and up to 10.4 ps later on other
+bits (``train_rob[62]``), because their registers share clock leaves with
+new throttle flops, and the added load delays those leaves. Hold against a
+minimum input delay of 0 is +16.6 ps on dispatch (``disp_payload[86]``),
++40.2 ps on flush, +75.0 ps on the load tags and +48.4 ps on the APB
+inputs. ``clk`` reaches every register and SRAM clock pin 332.1 to 351.0 ps
+after its pin at SS (release 1.0: 331.8 to 350.9 ps), and ``pclk`` its 115
+registers 122.2 to 137.7 ps after its pin.

@@ -24,7 +24,8 @@ micro-op whose other source arrived last is reported for predictor training
 when it issues. A flush removes every micro-op younger than a reorder-buffer
 index. The 92-bit payload of each entry is kept in two SRAM macros. An APB
 slave on its own clock holds the port enables, the event counters, the BIST
-control and the error bits.
+control and the error bits. Release 1.1 adds an issue throttle, a limit set
+over APB that keeps a rotating set of ports from granting (section 16).
 
 The block's size parameter and the widths that follow from it are listed
 below.
@@ -117,7 +118,9 @@ Cycle     Stage  Work
 ========  =====  ============================================================
 
 An operand-ready micro-op that is the oldest ready in its queue therefore
-issues four cycles after it is presented, within the bound of six. Each entry
+issues four cycles after it is presented, within the bound of six. A slot
+reservation on port 2 or 3 can hold it back (section 4.3), and at release 1.1
+so can the throttle. Section 16.5 gives the bound of each port. Each entry
 holds a valid bit, an issued bit, a kill bit, the fast tag and the slow tag
 with a ready bit each, the destination tag and its valid bit, the latency
 class, the reorder-buffer index and a late-wake bit. Its payload lives in both
@@ -185,7 +188,8 @@ indefinitely, so a starvation rule applies. In a cycle in which the
 reservation skips the oldest requesting micro-op of port 2 or 3, that port
 grants no multiply or divide either. The slot is then free within two cycles
 and the skipped micro-op issues. A multiply or divide without a valid
-destination reserves nothing.
+destination reserves nothing. At release 1.1 the two cycles count only cycles
+in which the port is enabled and not throttled.
 
 Late wake and training
 ======================
@@ -311,6 +315,8 @@ counter read        both              request and acknowledge, each through 2 fl
                                       snapshot held stable while the acknowledge crosses
 core reset state    clk to pclk       2-flop synchronizer, so that an APB read of core state
                                       during a core reset ends at once
+issue limit         pclk to clk       release 1.1, a 3-bit level loaded in every cycle in which a
+                                      stable bit, through a 2-flop synchronizer, is set
 ==================  ================  ============================================================
 
 Each reset is synchronized in its own domain by two flops, and the logic
@@ -322,7 +328,8 @@ values. An APB reset alone returns the APB registers to their reset values
 (every port enabled) and abandons a counter read in flight on both sides. No
 port accepts a transfer while the logic behind it is in reset. The cycle by
 cycle behaviour of each reset is given in the *Phlox-IQ Interface*,
-section 6.
+section 6. What each reset does to the throttle of release 1.1 is given in
+section 16.4.
 
 Scan and clock gating
 =====================
@@ -331,9 +338,10 @@ Full scan uses 16 chains balanced to within one flop. With about 11,700
 flops (section 11) a chain holds about 730 flops, and a shift at 100 MHz
 loads it in about 7.3 us. In ``shift`` both ``clk`` and ``pclk`` run at
 100 MHz from the tester and are timed together. The ``pclk`` flops sit at the
-head of chain 0, and a lockup latch follows them. Scan flops are swapped in
-and the chains are stitched by location in the layout, so the RTL declares
-the scan ports with ``scan_out`` tied low.
+head of one chain, the one whose strip of the die lies under them, and a
+lockup latch follows them. In the layout of release 1.0 that is chain 10.
+Scan flops are swapped in and the chains are stitched by location in the
+layout, so the RTL declares the scan ports with ``scan_out`` tied low.
 
 Clock gates are ASAP7 ``ICGx1`` cells behind a wrapper, with the test enable
 on ``scan_en``, so every flop is clocked during shift. Each entry's fields are
@@ -867,3 +875,325 @@ SLVT, and met setup by 2.6 ps. In run r17 the flush input is still the
 worst setup path of the block (``flush_rob[0]`` to ``u_queue6.younger[10]``)
 and meets by 21.6 ps. A buffered trunk designed up the spine, with one branch a
 strip, was tried and was no faster than the repair's own tree.
+
+Issue throttle (release 1.1)
+============================
+
+Release 1.1 adds an issue throttle, through which the chip's power manager
+holds the core's power below the power-virus level. Firmware writes a limit
+*n* of 0 to 7 into the ``LIMIT`` field of ``THROTTLE`` (0x014), and in every
+cycle *n* of the eight ports are kept from granting. With ``LIMIT`` 0 every
+port behaves exactly as in release 1.0. ``ID.VERSION`` reads 0x02. The ports,
+pins and outline do not change.
+
+Throttle rule
+-------------
+
+A 3-bit phase counter in the core domain is 0 in *r*, the first cycle after
+the core's internal reset, and adds one every cycle. Port *p* is throttled in
+cycle *c* when (phase(*c*) + *p*) mod 8 < *n*. In every cycle exactly *n*
+ports are therefore throttled, and each port in *n* consecutive cycles of
+every eight, so the block's current stays level from cycle to cycle. At
+``LIMIT`` 3, for example, ports 0 to 2 are throttled in phase 0 and ports 7,
+0 and 1 in phase 1, and the set moves down by one port every cycle.
+
+A throttled port behaves in that cycle as a disabled port. Its queue neither
+requests nor grants, a micro-op granted before still issues two cycles after
+its grant, and pending multiply and divide tags are still broadcast.
+Dispatch, wakeup and credits are not affected. ``PORT_EN`` and the throttle
+combine, so a port grants only in a cycle in which it is enabled and not
+throttled. The pattern runs over all eight ports whether they are enabled or
+not, and a disabled port's throttled cycles are not passed to another port.
+The BIST start check reads the synchronized ``PORT_EN`` alone, so the
+throttle never lets a start be accepted. A start with ``PORT_EN`` 0x01 and
+``LIMIT`` 7 is refused. The rule cycle by cycle is given in the *Phlox-IQ
+Interface*, section 4.5.
+
+Registers and instances
+-----------------------
+
+``THROTTLE`` is an APB register like ``PORT_EN``. It is reset to 0 by the
+APB reset, keeps its value through a core reset, and is served while the
+core is in reset. A read returns ``LIMIT`` in bits 2:0 and 0 elsewhere. A
+write changes ``LIMIT`` with the timing of a ``PORT_EN`` write, and bits 31:3
+are ignored. The throttle adds 20 flops, 4 on ``pclk`` and 16
+on ``clk``, which are listed below by their instances in the flat netlist.
+
+================  ==================================================  =====  ====  ====================
+Register          Instance                                            Clock  Bits  Reset
+================  ==================================================  =====  ====  ====================
+limit             ``u_control.u_apb.throttle_limit``                  pclk   3     0, by the APB reset
+stable bit        ``u_control.u_apb.throttle_stable``                 pclk   1     0, by the APB reset
+synchronizer      ``u_control.u_throttle_stable_sync``, flops         clk    2     0, by the core reset
+                  ``meta`` and ``q``
+capture register  ``u_control.u_throttle.limit_capture``              clk    3     0, by the core reset
+phase counter     ``u_control.u_throttle.phase``                      clk    3     0, by the core reset
+throttle bits     ``u_control.u_throttle.throttle``                   clk    8     0, by the core reset
+================  ==================================================  =====  ====  ====================
+
+The core side is the module ``phlox_throttle``, instance
+``u_control.u_throttle``, whose throttle bits leave ``phlox_control`` as
+``port_throttle``. In ``phlox_iq`` each queue's ``port_enable`` input takes
+its bit of ``queue_enable``, the synchronized ``PORT_EN`` ANDed with the
+inverted throttle bit. ``phlox_bist`` keeps the plain synchronized
+``port_enable``.
+
+Select sees the enable only through each entry's eligible flop, which
+samples it one cycle ahead. The throttle bit of port *p* for cycle *c* is
+therefore computed in *c* − 2 from the phase and the capture register *L*, as
+((phase + 2 + *p*) mod 8) < *L* in 3-bit arithmetic, and registered at the
+end of *c* − 2. The eligible flops sample it with the enable at the end of
+*c* − 1, and select sees it in exactly cycle *c*. Port *p* is thus throttled
+in *c* when (phase(*c*) + *p*) mod 8 < *L*\ (*c* − 2).
+
+Limit crossing
+--------------
+
+``LIMIT`` crosses to the core as one 3-bit value and as a level, not as a
+write event, so that a reset of either domain alone leaves the core on the
+register's value. A stable bit on ``pclk`` qualifies it. The bit is cleared
+at the ``pclk`` edge that ends the setup phase of a ``THROTTLE`` write, one
+``pclk`` cycle before ``LIMIT`` changes. It stays clear through the edge that
+ends the access phase, at which ``LIMIT`` changes, and is set again at the
+next edge, when ``LIMIT`` has been settled for one ``pclk`` cycle. The APB
+reset clears the bit at its first edge and ``LIMIT`` at its second. The
+stable bit crosses through a two-flop synchronizer, and the capture register
+loads ``LIMIT`` in every ``clk`` cycle in which the synchronized bit is 1 and
+holds otherwise. The sign-off lists this as a qualified crossing behind that
+synchronizer.
+
+The synchronized bit falls within three core cycles of the stable bit,
+while ``LIMIT`` changes one ``pclk`` cycle (11.8 core cycles) after it, so
+the capture register never loads a changing value. It holds the old limit
+until the synchronized bit rises again and then loads the new one, so a
+write moves the core from the old limit straight to the new one, and no
+other value governs in between. Like every crossing, the path from
+``throttle_limit`` to ``limit_capture`` is held to one core period of wire
+and logic. In ``shift`` the pclk tree is about 250 ps shorter, and the shift
+ECO round would fill these paths with delay cells that break that bound. The
+D pins of the synchronizer's first flop and of the capture register are
+therefore added to the crossing captures whose ``pclk`` hold check is
+dropped in ``shift``.
+
+The cycle in which a new limit takes over is derived as follows. Let *w* be
+the ``clk`` cycle in which the ``pclk`` edge that ends the write's access
+phase falls, as for ``PORT_EN``, and *w*\ :sub:`s` the ``clk`` cycle in which
+the next ``pclk`` edge falls, the one that sets the stable bit again. At
+10 ns and 847 ps that is *w* + 11 or *w* + 12. The synchronized bit is 1
+from *w*\ :sub:`s` + 2, or *w*\ :sub:`s` + 3 after a late sample, and the
+capture register holds the new value from *w*\ :sub:`s` + 3 or
+*w*\ :sub:`s` + 4. Select sees a throttle bit two cycles after the capture
+register value it was computed from, so the new limit governs from a cycle
+in *w*\ :sub:`s` + 5 to *w*\ :sub:`s` + 6. The window is given in the
+*Phlox-IQ Interface*, section 4.4.
+
+Resets
+------
+
+A core reset alone clears the synchronizer, the capture register, the phase
+and the throttle bits, and ``LIMIT`` keeps its value. After the reset the
+synchronized bit is 1 from *r* + 2 and the capture register holds ``LIMIT``
+from *r* + 3, so the throttle follows ``LIMIT`` from *r* + 5. No port is
+throttled before then. The first credits appear in *r* + 8, so the first
+grant that they allow falls in *r* + 11, and every grant after a core reset
+follows the register. A ``THROTTLE`` write made during a core reset is
+therefore not lost.
+
+An APB reset returns ``LIMIT`` to 0 only if it lasts two ``pclk`` cycles or
+more, because the stable bit must be clear one edge before ``LIMIT``
+changes. The *Phlox-IQ Interface* therefore requires ``presetn`` to be
+sampled low at two ``pclk`` edges or more. After a shorter pulse ``LIMIT``
+may keep its value, and the core then follows that value. While the APB
+reset is active the core keeps its old limit and the phase runs on. Limit 0
+governs from the window of a write, counted from the edge after the reset
+that sets the stable bit again. The cycles of both resets are given in the
+*Phlox-IQ Interface*, section 6.4.
+
+Latency and throughput at a nonzero limit
+-----------------------------------------
+
+The requirements' bound of six cycles from dispatch to issue and their six
+micro-ops a cycle hold at ``LIMIT`` 0, the power-on value. At a nonzero
+limit the bound of each port follows from the pipeline, the slot
+reservation and the starvation rule.
+
+A micro-op presented in *t* that requests from *t* + 2 and stays the oldest
+requesting micro-op of its queue is granted in the first cycle from *t* + 2
+on in which its port is enabled, not throttled and, on ports 2 and 3, not
+reserved against it. It issues two cycles after that grant. Each port is
+throttled in *n* consecutive cycles of every eight, and the worst case is
+taken over every phase of *t*.
+
+On ports 0, 1 and 4 to 7 only the throttle delays the grant. The worst case
+has *t* + 2 as the first of the *n* throttled cycles, so the grant falls in
+*t* + 2 + *n* and the issue in *t* + 4 + *n*.
+
+On port 2 a multiply granted in *g* reserves slot 2 in *g* + 2, and the
+reservation skips a micro-op that would broadcast. While such a micro-op
+waits, no multiply is granted, because in a cycle that is neither throttled
+nor reserved the micro-op itself is granted, and in a reserved cycle the
+starvation rule stops multiplies. Only multiplies granted in *t* and
+*t* + 1 can therefore reserve cycles of its wait, and those are *t* + 2 and
+*t* + 3. The worst case for *n* of 1 to 4 has multiplies granted in *t* and
+*t* + 1, cycles *t* + *n* − 4 to *t* + 3 unthrottled and *t* + 4 to
+*t* + 3 + *n* throttled. The micro-op is skipped in *t* + 2 and *t* + 3,
+waits out the throttle, is granted in *t* + 4 + *n* and issues in
+*t* + 6 + *n*. The same two multiplies at *n* = 0 give release 1.0's worst
+case on port 2, six cycles. At *n* = 5 only three consecutive cycles are
+unthrottled, so at most one of the reserved cycles can be unthrottled. The worst case then has *t* to *t* + 2
+unthrottled and a multiply granted in *t*, and the micro-op is granted in
+*t* + 8 and issues in *t* + 10. At *n* of 6 and 7 a reserved cycle of the
+wait is always a throttled one, and port 2 has the bound of the other ports.
+
+On port 3 a divide granted in *g* reserves slot 3 in *g* + 19, and divides
+are granted at least 20 cycles apart, so at most one cycle of the wait is
+reserved. The worst case has that cycle at *t* + 2, the last unthrottled
+cycle before *n* throttled ones, so the grant falls in *t* + 3 + *n* and the
+issue in *t* + 5 + *n*. The divide was then granted in *t* − 17, which has
+the phase of *t* − 1, so *t* − 1 to *t* + 2 must all be unthrottled, and
+that needs *n* of 4 or less. At *n* of 5 to 7 port 3 has the bound of the
+other ports.
+
+In every cycle exactly *n* ports are throttled, so at most 8 − *n* are
+granted, and dispatch brings at most six micro-ops a cycle. The sustained
+throughput is therefore at most min(6, 8 − *n*) micro-ops a cycle. The
+longest time from dispatch to issue of an operand-ready micro-op that is
+the oldest ready in its queue, and the throughput bound, are given below for
+every limit.
+
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+``LIMIT`` *n*                      0     1     2     3     4     5     6     7
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+ports 0, 1 and 4 to 7, cycles      4     5     6     7     8     9     10    11
+port 2, cycles                     6     7     8     9     10    10    10    11
+port 3, cycles                     5     6     7     8     9     9     10    11
+throughput, micro-ops a cycle      6     6     6     5     4     3     2     1
+=================================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The bound of six cycles thus holds on every port only at ``LIMIT`` 0. Ports
+0, 1 and 4 to 7 keep it up to *n* = 2, port 3 up to *n* = 1 and port 2 only at
+0, and from *n* = 3 on it cannot hold on any port. For a divide the times
+count from the first cycle in which the divider is free.
+
+Wakeup is not changed. A dependent is granted in the cycle after its
+producer's grant only if its port is unthrottled in that cycle, and
+otherwise in the port's next cycle that allows it. The power-virus run and
+the sign-off are at ``LIMIT`` 0, the worst case for power.
+
+Timing and size
+---------------
+
+The AND gate at each queue's input sits on a path from the throttle flop to
+the eligible flops, with most of a cycle to spare. The eligible flops and
+the select logic behind them are release 1.0's, so the wakeup and select
+loop gains no logic.
+
+The throttle adds 20 flops and, with the phase compares, the read
+multiplexer and decode and the ``VERSION`` change, about 100 to 200 gates.
+That is about 150 to 250 cells against release 1.0's 80,829. The ECO's own
+goal is at most 500 cells added.
+
+Release 1.1 build
+=================
+
+Release 1.1 is built as a functional ECO on release 1.0's final routed
+database, so that release 1.0's layout stands and its pins and outline are
+kept. Release 1.0's RTL, testbench, constraints, scripts and targets stay as
+they are, and make rebuilds that database as the ECO's start. The changes to
+the RTL, the testbench and the constraints are patches that make applies to
+a copy, and the patched copy is synthesized with release 1.0's script and
+settings. No tool computes the functional patch.
+
+Netlist patch
+-------------
+
+The patch point is the eight queue enable nets. Each is cut at its queue's
+input and passes through one new gate with the throttle bit. The
+synchronizer and the throttle flop drive their inverted values, so the gate
+is an OR of the synchronizer's output and the throttle bit, through one
+inverter, which is the AND of the enable and the inverted throttle bit.
+The BIST start check and the scan path stay on the synchronizer. A load
+belongs to the queue when its fan-out reaches that queue's registers and no
+others, and in this layout each enable has exactly one such load.
+
+Cones are copied from the patched netlist only for the 20 new registers and
+for the APB read data and transfer error (``apb_prdata`` and
+``apb_pslverr``), traced back to register outputs and input ports. The
+copy takes buffers as wires and takes an inverter on a release register's
+output from the layout where one exists. The release's old cones of those
+33 registers are left without loads and are swept. The next state of the
+160 eligible flops changes too, but copying their cones would copy and
+re-place the age-matrix select of the wakeup loop, about 6,400 cells, and
+leaving the throttle bits' only reader uncopied would have the sweep delete
+them. The eligible flops and the select logic behind them therefore keep
+their release 1.0 cells, and equivalence of the layout netlist with the
+patched RTL proves the result.
+
+Placement, scan and clock
+-------------------------
+
+Each new cell starts at the mean place of the cells it connects and is
+legalized into free sites with every release 1.0 cell locked. The repair
+rounds hold every release cell and every net between release cells, so they
+add buffers only on the nets that the ECO touched and resize only the new
+cells. The one exception is the data and scan inputs of release flops on a
+clock leaf that gained new sinks, which see their clock a little later and
+may take hold buffers. No release 1.0 cell is moved or resized.
+
+In this layout the ``pclk`` flops lead chain 10, which holds the lockup
+latch. The four new ``pclk`` flops join the head of chain 10, ahead of its
+lockup latch, because anywhere else they would race the next ``clk`` flop in
+shift. Chain 10 then holds 754 flops and passes its last two ``clk`` flops,
+as one unit, to another chain. Those two and the 16 new ``clk`` flops go
+between two neighbouring flops of a chain with room, at the link that grows
+least, so that no flop drives a long new scan wire. A flop feeds a new
+link only if its output has 150 ps of setup slack in release 1.0 and drives
+no port through four buffers or fewer, because a link of up to 140 um
+costs some 40 ps at SS. The synchronizer's two flops travel as one unit, so no chain ends on its first
+stage. Release 1.0's 12,009 flops and the 20 new ones make 12,029, which
+gives 13 chains of 752 flops and 3 of 751, within one flop as section 10
+requires.
+
+The clock pin of each new flop joins the nearest leaf net of its clock's
+tree that drives flops alone and reaches the clock port through buffers
+alone, so no new flop sits behind a clock gate or on a branch above the
+leaves, and the clock window check covers them. Routing is
+incremental: the wires of every net that the ECO touched are taken up and
+routed again, the rest stay.
+
+Sign-off
+--------
+
+The ECO has its own sign-off configuration,
+``signoff/phlox_iq_throttle.toml``, with release 1.0's locked limits and
+bump model, the patched design and constraints, and goals on the ECO's own
+figures. Its frozen table starts from release 1.0's final database and keeps
+the ports, pins, pin order, outline and placement. Cells that the change
+removes are listed as exceptions, each with its reason. The run records
+under its own name, so release 1.0's rows of the sign-off record stay. The
+LEF is release 1.0's, and the netlist, parasitics, timing models, GDS and
+scan order are new.
+
+The ECO's figures from its sign-off run (run r23) are given below, beside
+release 1.0's (run r17).
+
+==============================  ===============  ===============
+Figure                          release 1.0      release 1.1
+==============================  ===============  ===============
+cells after synthesis           80,829           80,456
+cells added by the ECO          n/a              271
+cells removed, resized, moved   n/a              109, 0, 0
+nets rerouted                   n/a              658
+setup, functional mode, SS      +21.6 ps         +23.8 ps
+hold, functional mode, FF       +9.9 ps          +9.7 ps
+hold, shift mode, FF            n/a              +11.3 ps
+static drop, VDD and VSS        1.72%, 2.07%     1.72%, 2.07%
+clock pins, SS                  331.8 to 350.9   332.1 to 351.0
+==============================  ===============  ===============
+
+The patched RTL synthesizes to fewer cells than release 1.0's, but the ECO
+keeps release 1.0's cells and adds only the cones of the new and changed
+registers, so the layout holds 271 cells more. Hold is 0.19 ps lower on the
+same input path as in release 1.0. Its data and capture clock are
+unchanged, but the register nearest the mean clock arrival, from which the
+port delays count, moved with the 20 new flops.

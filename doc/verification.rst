@@ -153,3 +153,120 @@ grid analysis (``make ir-analysis``)   a power table without the SRAMs, and a bu
 - The two survivors above and the port enable timing (checked within a
   window of 2 to 5 cycles after an APB write) are the only places where the
   bench accepts more than one cycle.
+
+4. Release 1.1
+==============
+
+Release 1.1's bench and model are patches in ``eco/``, applied with the
+RTL's to a copy of the sources, so that release 1.0's bench stays as it is.
+The reference model gains the ``THROTTLE`` register, the crossing of
+``LIMIT`` with its window and the throttle rule, and the bench judges the
+candidates of every write's window as it does for ``PORT_EN``. The twelve
+runs keep their names, and each of release 1.0's runs is followed by throttle
+cases, listed below. All twelve take about 12 s together in Verilator.
+
+==============================  ==============================================================
+run                             throttle cases after release 1.0's
+==============================  ==============================================================
+``+test=random``                random traffic at random ``LIMIT`` 1 to 7, with port enables
+                                changed and, with ``+seed=2``, flushes
+``+test=flush``                 random traffic with flushes at ``LIMIT`` above 0
+``+test=core_reset``            core reset alone at ``LIMIT`` 5 in mid-traffic, four reset
+                                lengths, a read and a write during the reset, and a write
+                                whose window reaches past the first grant after it
+``+test=apb_reset``             APB reset alone at ``LIMIT`` 5 in mid-traffic, a write
+                                attempted during it, a read in the first cycle after it,
+                                then a write that governs as usual
+``+test=apb``                   ``THROTTLE`` read and written with its upper bits set;
+                                steps of +1, +4 and -1 from every ``LIMIT`` in mid-traffic,
+                                each write's address and direction left on the bus after it
+``+test=bist``                  a BIST start with ``PORT_EN`` 0x01 and ``LIMIT`` 7 refused
+                                three times, and accepted with every port disabled
+``+test=late``                  random traffic with many dependents at ``LIMIT`` above 0
+``+test=muldiv``                the starvation rule on port 2 against eight multiplies at
+                                every ``LIMIT`` and eight phases, and traffic rich in
+                                multiplies and divides
+``+test=latency``               the longest dispatch-to-issue time of each port at every
+                                ``LIMIT`` and phase, against the specification's bound
+``+test=directed``              every ``LIMIT`` 0 to 7 under saturating operand-ready
+                                traffic to all eight queues, alone and with three
+                                ``PORT_EN`` masks; idle load lanes carrying a waiting
+                                micro-op's tag in every queue
+==============================  ==============================================================
+
+Under saturating traffic the bench asserts, for every cycle from the gate's
+release, that no port grants in a throttled cycle, that a port with a
+requester grants in every unthrottled cycle in which it is enabled, that
+exactly *n* ports are throttled, and that each port grants 8 − *n* times in
+every window of eight cycles. The sweep measured 8.0, 7.0 and so on down
+to 1.0 micro-ops a cycle at ``LIMIT`` 0 to 7. The latency cases measured
+each port's longest time equal to the specification's bound at every
+``LIMIT``, so the bench reaches the worst case that the specification
+derives. ``+test=workload`` is unchanged and gives 6.0 micro-ops a cycle.
+
+The results of the ECO's sign-off run (run r23) are given below. The bench
+of that run held one waiting micro-op in each queue for the idle-lane case.
+The function checks of commit 8f905de, which fills every entry, gave the
+figures in parentheses.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+bench                        16 of 16 items passed, every run BENCH PASS
+coverage                     passed: 100% of 588 lines and 204 branches (90% needed)
+mutants                      passed: 28 of 30 mutants caught over all modules (29 of
+                             30) and 19 of 20 in control logic (19 of 20)
+gatesim                      24 of 24 items passed: every run on the synthesized
+                             and the final netlist, from three random starts and
+                             from all ones
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 134,
+                             ``virus_end_ns`` 190, as in release 1.0
+===========================  ========================================================
+
+The two mutants that survive the bench of commit 8f905de are release 1.0's
+known survivors (section 3): the divide tag bit in the divider pipeline and
+the SRAM read enable stuck at 1 outside BIST.
+
+The project's checks on the ECO's layout (``make throttle-checks``, run
+r22) passed, as listed below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+floorplan and scan           passes: utilization 61.9%, pins inside the die, 16
+                             chains of 751 and 752 flops
+clock window                 332.1 to 351.0 ps, skew 18.9 ps; the 16 new ``clk``
+                             flops at 340.2 to 351.0 ps
+SLVT share                   25.79%
+scan shift                   16 chains, 0 errors
+four-state run               on the patched RTL and its netlist: 707 core and 58 APB
+                             cycles, 144 issues, no control output unknown
+final-netlist checks         BIST of all 16 SRAMs with and without the injected
+                             fault, the workload at 6.0 a cycle, the shift through
+                             all 16 chains, the four-state run
+hand-off LEF                 equal to release 1.0's, 2,080 pins, 0 differences
+===========================  ========================================================
+
+The bench was seen to fail on three faults made by hand in
+``phlox_throttle``: the phase off by one, one port too many throttled, and
+the capture register loaded without the stable bit. Two mutants survived the
+first draw on release 1.1, a fast-bus valid stuck at 1 in one entry of
+queue 7 and the stable bit decoded without ``PSEL``. The held bus after each
+``THROTTLE`` write and the idle-lane case were added for them, the latter
+with every entry of every queue waiting from commit 8f905de on. Made by
+hand, the first fault now fails ``+test=directed`` in entries 0, 7, 13 and
+19 of queue 7, and the second fails ``+test=apb``. The project's checks on the ECO's layout
+(``make throttle-checks``) were each seen to fail with
+``THROTTLE_BREAK=1``.
+
+Known weaknesses of release 1.1's bench are these.
+
+- The throttle cases run at one clock ratio, 10 ns against 847 ps. The
+  window of a ``LIMIT`` write is checked at that ratio only.
+- An APB reset of a single ``pclk`` edge, which may leave ``LIMIT`` as it
+  was, is not driven. The interface requires two edges or more.
+- The three stand-alone runs ``+test=throttle``, ``+test=throttle_write``
+  and ``+test=throttle_reset`` stay in the bench for debugging but are not
+  among its twelve runs, because the sign-off allows twelve. Their cases
+  run inside the twelve.
+
