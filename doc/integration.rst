@@ -22,8 +22,10 @@ hold for release 1.1 where section 10 names no difference.
 ========
 
 Every view below comes from the final routed database of run r16, built by
-the flow of commit cee8ed1 and signed off in run r17. None of them is committed. They are rebuilt by
-``make final`` and ``make handoff`` from a clean checkout.
+the flow of commit cee8ed1 and signed off in run r17. None of them is
+committed. They are rebuilt by ``make final`` and
+``make handoff HANDOFF_RELEASE=1.0`` from a clean checkout, and release
+1.1's by ``make handoff``.
 
 ================================  ==============================================================
 View                              Contents
