@@ -168,13 +168,16 @@ throttle-bench: $(ECO_SRC)/design.json
 # =============================================================================
 # From a clean checkout: release 1.0's layout, the patched copy, the ECO's
 # stages to GDS, both equivalence legs, the whole sign-off run of the ECO's
-# configuration and the project's checks on its layout. Like make signoff,
-# it takes about 36 GB, and SIGNOFF_FLAGS passes --record or --release.
+# configuration, both releases' hand-off views, and the project's checks on
+# the ECO's layout, whose LEF check compares the two abstracts. Like make
+# signoff, it takes about 36 GB, and SIGNOFF_FLAGS passes --record or
+# --release.
 throttle-signoff:
 	$(MAKE) final
 	$(MAKE) throttle-final
 	$(MAKE) throttle-equiv
 	status=0; \
 	signoff run $(THROTTLE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/phlox_iq_throttle || status=1; \
+	$(MAKE) handoff HANDOFF_RELEASE=1.0 && $(MAKE) handoff || status=1; \
 	$(MAKE) -k throttle-checks || status=1; \
 	exit $$status

@@ -58,4 +58,5 @@ r20     n/a          ECO           n/a       n/a        n/a       n/a       n/a 
 r21     n/a          ECO           n/a       n/a        +7.5      n/a       n/a    n/a
 r22     2e640e8      ECO           +23.8     0.0        +9.7      0         0      13,569
 r23     3d0f1b1      sign-off      +23.8     0.0        +9.7      0         0      13,569
+r24     3d1aa4d      release       +23.8     0.0        +9.7      0         0      13,569
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
