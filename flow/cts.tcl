@@ -80,7 +80,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 # =============================================================================
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -max_skew $max_skew
+    -max_skew $max_skew {*}$cts_options
 global_connect
 
 # =============================================================================
@@ -104,7 +104,7 @@ report_clock_latency -clock pclk -scenes slow -digits 1 >> $out_dir/latency.txt
 # Repair keeps the threshold plan: it sizes and buffers, and swaps no flavour.
 # Hold is repaired at both corners, the SRAM inputs' 50 ps included.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_slvt_share $slvt_cap
 

@@ -43,7 +43,7 @@ remove_fillers
 global_route -start_incremental
 
 if {[info exists ::env(ECO_EDITS)]} { source $::env(ECO_EDITS) }
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_slvt_share $slvt_cap
 

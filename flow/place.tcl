@@ -11,6 +11,7 @@ source flow/vt.tcl
 source flow/report.tcl
 
 set loop_cells "u_queue*.$loop_register"
+if {[info exists slvt_registers]} { set loop_cells $slvt_registers }
 
 if {$::env(PLACE_STEP) eq "global"} {
 
@@ -66,7 +67,7 @@ if {$::env(PLACE_STEP) eq "global"} {
 
     # The margin stands for the tree and the routes still to come. Repair sizes
     # and buffers but swaps no flavour, so the threshold plan holds.
-    repair_timing -setup -setup_margin $place_setup_margin -skip_vt_swap -skip_crit_vt_swap
+    repair_timing -setup -setup_margin $place_setup_margin {*}$repair_setup_options
     check_slvt_share $slvt_cap
 
     detailed_placement

@@ -35,7 +35,7 @@ report_stage_timing $out_dir/before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_slvt_share $slvt_cap
 detailed_placement

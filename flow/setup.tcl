@@ -93,6 +93,19 @@ set_dont_use {
 }
 
 # =============================================================================
+# Options that a grade's settings may set
+# =============================================================================
+# Releases 1.0 and 1.1 set none of these, so their stages run as written: every
+# setup repair keeps the threshold plan, the tree builder takes the options of
+# cts.tcl alone and the plan's cone starts at the loop registers. A grade's
+# settings may give the setup repair's options, more options of the tree
+# builder, the registers of the threshold plan's cone, and a stage hook,
+# sourced here, for the tool's own session settings.
+if {![info exists repair_setup_options]} { set repair_setup_options {-skip_vt_swap -skip_crit_vt_swap} }
+if {![info exists cts_options]} { set cts_options {} }
+if {[info exists stage_hook]} { source $stage_hook }
+
+# =============================================================================
 # Results
 # =============================================================================
 file mkdir $out_dir
