@@ -18,7 +18,7 @@ REBUILD_VIEWS  = phlox_iq.gds phlox_iq.lef phlox_iq.v func.sdc shift.sdc scan_ch
 REBUILD_FILES  = flow/final/phlox_iq.def throttle/flow/final/phlox_iq.def \
 	$(addprefix handoff_1.0/,$(REBUILD_VIEWS)) $(addprefix handoff/,$(REBUILD_VIEWS))
 
-.PHONY: release-rebuild-check release-hashes
+.PHONY: release-rebuild-check release-rebuild-compare release-hashes
 
 # The hashes of this checkout's own builds, as the reference was written
 release-hashes:
@@ -35,6 +35,11 @@ release-rebuild-check:
 		&& $(MAKE) --no-print-directory -C $(REBUILD_CLONE) handoff >> $(REBUILD_DIR)/views.log 2>&1 \
 		|| { tail -30 $(REBUILD_DIR)/views.log; exit 1; }
 	python3 scripts/view_hashes.py --root $(REBUILD_CLONE)/build $(REBUILD_FILES) > $(REBUILD_DIR)/hashes.sha256
+	@$(MAKE) --no-print-directory release-rebuild-compare
+
+# The comparison alone, on the hashes of the last rebuild
+release-rebuild-compare:
+	@test -s $(REBUILD_DIR)/hashes.sha256 || { echo "release rebuild: FAIL, no hashes of a rebuild"; exit 1; }
 	@grep -v '^#' $(REBUILD_REF) > $(REBUILD_DIR)/reference.sha256
 	@if [ "$(REBUILD_BREAK)" = 1 ]; then sed -i '1s/^./x/' $(REBUILD_DIR)/reference.sha256; fi
 	@if diff $(REBUILD_DIR)/reference.sha256 $(REBUILD_DIR)/hashes.sha256 > $(REBUILD_DIR)/diff.txt; then \
