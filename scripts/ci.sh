@@ -43,10 +43,15 @@ sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
-# The function checks of both releases run beside the layout steps, each in
-# a process of its own, and are counted when they end.
+# The function checks of the three releases run beside the layout steps, each
+# in a process of its own, and are counted when they end.
 eco_signoff_step() {
     local SIGNOFF_CONFIG=signoff/phlox_iq_throttle.toml
+    signoff_step "$@"
+}
+
+grade_signoff_step() {
+    local SIGNOFF_CONFIG=signoff/phlox_iq_1g25.toml
     signoff_step "$@"
 }
 
@@ -73,40 +78,34 @@ collect() {
 }
 
 # =============================================================================
-# Function: lock, design, bench, coverage, mutants
+# Function: lock, design, bench, coverage, mutants of releases 1.0, 1.1, 1.2
 # =============================================================================
 step eco_source   make throttle-src
-background function     signoff_step build/ci/signoff_function -j 4 --only lock,design,bench,coverage,mutants
-background eco_function eco_signoff_step build/ci/signoff_eco_function -j 4 --only lock,design,bench,coverage,mutants
+step grade_source make grade-src
+background function       signoff_step build/ci/signoff_function -j 4 --only lock,design,bench,coverage,mutants
+background eco_function   eco_signoff_step build/ci/signoff_eco_function -j 4 --only lock,design,bench,coverage,mutants
+background grade_function grade_signoff_step build/ci/signoff_grade_function -j 4 --only lock,design,bench,coverage,mutants
 
 # =============================================================================
-# Layout at full size through detailed routing and the ECO rounds
+# Release 1.2: the 1.25 GHz grade's layout at full size through routing
 # =============================================================================
-step flow       make -j1 route
-step gate_func  tclsh scripts/flow_gate.tcl build/flow/eco signoff/pending
-step gate_shift tclsh scripts/flow_gate.tcl build/flow/eco_shift signoff/pending
-step early      signoff_step build/ci/signoff_early --early build/flow/place/phlox_iq.def
-step floorplan  tclsh tests/floorplan_check/floorplan_check.tcl \
-                    -def build/flow/place/phlox_iq.def \
-                    -chains build/flow/stitch/scan_chains.txt \
-                    -settings flow/settings/floorplan.tcl
+# The grade is the layout whose inputs change. Release 1.0's flow and
+# release 1.1's ECO stage are left to make signoff, make throttle-signoff and
+# make release-rebuild-check, since their sources are locked and the three
+# layouts together do not fit in CI's 30 minutes.
+step grade_flow     make -j1 grade-route
+step grade_gate     tclsh scripts/flow_gate.tcl build/grade_1g25/flow/eco signoff/pending
+step grade_shift    tclsh scripts/flow_gate.tcl build/grade_1g25/flow/eco_shift signoff/pending
+step grade_early    grade_signoff_step build/ci/signoff_grade_early --early build/grade_1g25/flow/place/phlox_iq.def
+step grade_scan     tclsh tests/floorplan_check/floorplan_check.tcl \
+                        -def build/grade_1g25/flow/place/phlox_iq.def \
+                        -chains build/grade_1g25/flow/stitch/scan_chains.txt \
+                        -settings build/grade_1g25/src/tree/flow/settings/floorplan.tcl
 
 # =============================================================================
-# Equivalence of the last netlist with the RTL
+# Equivalence of the grade's last netlists with release 1.1's patched RTL
 # =============================================================================
-step equiv      make equiv
-
-# =============================================================================
-# Release 1.1: the throttle ECO on release 1.0's routed database
-# =============================================================================
-step eco_flow     make -j1 throttle-route
-step eco_gate     tclsh scripts/flow_gate.tcl build/throttle/flow/eco signoff/pending
-step eco_shift    tclsh scripts/flow_gate.tcl build/throttle/flow/eco_shift signoff/pending
-step eco_scan     tclsh tests/floorplan_check/floorplan_check.tcl \
-                      -def build/throttle/flow/eco_shift/phlox_iq.def \
-                      -chains build/throttle/flow/patch/scan_chains.txt \
-                      -settings flow/settings/floorplan.tcl
-step eco_equiv    make throttle-equiv-route
+step grade_equiv    make grade-equiv-route
 
 collect
 echo "$passed passed, $failed failed"
