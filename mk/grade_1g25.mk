@@ -41,23 +41,28 @@ $(GRADE_SRC)/inputs.sha: $(GRADE_SOURCES) $(GRADE_PATCHES) $(GRADE_SETTINGS) $(G
 		scripts/eco_design.py FORCE
 	$(call stamp)
 
+# The copy is first made in full under next/ and then synchronized into the
+# tree by content, so a file whose content stays is not touched, and a run
+# that reads the tree meanwhile sees each file whole.
 $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
 	@test -n "$(wildcard $(GRADE)/*.patch)" || { echo "$(GRADE): no patch in $(GRADE)/"; exit 1; }
-	mkdir -p $(GRADE_TREE)/mk
-	cd $(GRADE_TREE) && rm -rf $(GRADE_COPY) mk/*.mk
-	cp -r $(GRADE_COPY) $(GRADE_TREE)/
-	cp $(filter-out mk/$(GRADE).mk,$(wildcard mk/*.mk)) $(GRADE_TREE)/mk/
-	ln -sfn ../.. $(GRADE_TREE)/build
+	rm -rf $(GRADE_SRC)/next
+	mkdir -p $(GRADE_SRC)/next/mk $(GRADE_TREE)
+	cp -r $(GRADE_COPY) $(GRADE_SRC)/next/
+	cp $(filter-out mk/$(GRADE).mk,$(wildcard mk/*.mk)) $(GRADE_SRC)/next/mk/
 	for patch in $(GRADE_PATCHES); do \
-		patch -d $(GRADE_TREE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+		patch -d $(GRADE_SRC)/next -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	for file in $(GRADE_SETTINGS); do \
-		target=$(GRADE_TREE)/flow/settings/$$(basename $$file); \
+		target=$(GRADE_SRC)/next/flow/settings/$$(basename $$file); \
 		test -f $$target || { echo "$(GRADE): $$file has no release settings file to override"; exit 1; }; \
 		{ echo; echo "# --- $(GRADE): the grade's settings, from $$file"; cat $$file; } >> $$target; \
 	done
-	$(if $(GRADE_STAGES),cp $(GRADE_STAGES) $(GRADE_TREE)/flow/)
-	python3 scripts/eco_design.py $(GRADE_TREE)/design.json $(GRADE_TREE) > $@
+	$(if $(GRADE_STAGES),cp $(GRADE_STAGES) $(GRADE_SRC)/next/flow/)
+	rsync -rc --delete --exclude /build $(GRADE_SRC)/next/ $(GRADE_TREE)/
+	ln -sfn ../.. $(GRADE_TREE)/build
+	rm -rf $(GRADE_SRC)/next
+	python3 scripts/eco_design.py $(GRADE_TREE)/design.json $(GRADE_TREE) > $@.new && mv $@.new $@
 
 grade-src: $(GRADE_SRC)/design.json
 
@@ -98,7 +103,7 @@ grade-handoff: grade-final
 	ln -sfn $(GRADE)/handoff_1.0 build/handoff_1.2
 
 grade-port-timing: grade-handoff
-	$(GRADE_MAKE) port-timing HANDOFF_RELEASE=1.0
+	@$(GRADE_MAKE) port-timing HANDOFF_RELEASE=1.0
 
 # The throttle ECO's checks, pointed at the grade's layout, copy and views:
 # floorplan and scan, clock window with the throttle's registers among the
@@ -135,3 +140,25 @@ grade-gap: grade-src
 grade-bench: grade-src
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 		--out $(GRADE_DIR)/signoff_function
+
+# =============================================================================
+# Sign-off of release 1.2
+# =============================================================================
+# From a clean checkout: release 1.0's layout, whose abstract the grade's must
+# equal; the grade's copy and layout to GDS; both equivalence legs; the whole
+# sign-off run of the grade's configuration; release 1.0's and the grade's
+# hand-off views with the grade's port timing table; and the project's checks
+# on the grade's layout. Like make signoff it takes about 36 GB, and
+# SIGNOFF_FLAGS passes --record or --release.
+GRADE_SIGNOFF_OUT = build/signoff/phlox_iq_1g25
+
+grade-signoff:
+	$(MAKE) final
+	$(MAKE) grade-final
+	$(MAKE) grade-equiv
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) handoff HANDOFF_RELEASE=1.0 && $(MAKE) grade-handoff || status=1; \
+	$(MAKE) --no-print-directory grade-port-timing > $(GRADE_DIR)/port_timing.txt || status=1; \
+	$(MAKE) -k grade-checks || status=1; \
+	exit $$status
