@@ -7,7 +7,9 @@
 # endpoint, startpoint), classes.txt (count and worst slack of each class of
 # the 1.25 GHz plan) and stems.txt (the same by endpoint name with its bit and
 # queue indices folded, for classes that the plan does not name), and
-# paths.txt, the worst path of the three worst stems of each class.
+# paths.txt, the worst path of the three worst stems of each class;
+# class_worst.txt and class_paths.txt give each class's worst slack and path
+# whether it fails or not.
 set stage_corners {slow}
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
@@ -113,5 +115,30 @@ foreach row $rows {
     dict set shown $key 1
     report_checks -path_delay max -to [get_pins $end] -fields {slew cap fanout} -digits 1 >> $out_dir/paths.txt
 }
+# Worst slack of each named class whether it fails or not, with its path: the
+# loop budget at 800 ps is read from the worst loop path.
+set class_pins {
+    loop        {u_queue*.fast_ready*/D}
+    sram        {u_queue*.u_payload_*.u_macro/raddr_in* u_queue*.u_payload_*.u_macro/ren_in}
+    ready_table {u_dispatch.u_ready_table.recent_valid*/D}
+    slow        {u_queue*.slow_ready*/D}
+    dispatch    {u_dispatch.slot_equal*/D u_dispatch.slot_fast_bypass*/D u_dispatch.slot_slow_bypass*/D}
+    flush       {u_queue*.younger*/D}
+}
+set stream [open $out_dir/class_worst.txt w]
+puts $stream [format "%-12s %10s  %s" class "worst ps" "worst endpoint"]
+file delete $out_dir/class_paths.txt
+foreach {class patterns} $class_pins {
+    set pins [get_pins -quiet $patterns]
+    if {![llength $pins]} { error "gap: no pin matches $patterns" }
+    set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+    puts $stream [format "%-12s %10.1f  %s" $class [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 1 >> $out_dir/class_paths.txt
+}
+puts $stream [format "%-12s %10.1f" "all, setup" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+close $stream
+
 puts "gap: [llength $rows] failing endpoints"
+exec cat $out_dir/class_worst.txt >@ stdout
 exec cat $out_dir/classes.txt >@ stdout

@@ -102,7 +102,7 @@ grade-handoff: grade-final
 	$(GRADE_MAKE) handoff HANDOFF_RELEASE=1.0
 	ln -sfn $(GRADE)/handoff_1.0 build/handoff_1.2
 
-grade-port-timing: grade-handoff
+grade-port-timing:
 	@$(GRADE_MAKE) port-timing HANDOFF_RELEASE=1.0
 
 # The throttle ECO's checks, pointed at the grade's layout, copy and views:
