@@ -23,6 +23,15 @@ the ``runs/signoff.csv`` of the release. Run r18 is the release run, from
 a clean checkout. The rows of r16 give the flow's slack, and those of r17
 and r18 the sign-off's.
 
+Runs r25 on are those of release 1.2, the 1.25 GHz grade, timed at 800 ps.
+Run r25 timed release 1.1's routed database at 800 ps (the row "gap") and
+laid release 1.1's RTL out at 800 ps with release 1.0's settings; its class
+tables are in its record. Run r26 rebuilt releases 1.0 and 1.1 after the
+flow's one shared change and found all 26 layout and view files unchanged.
+Run r27 is the grade's first attempt with its own settings, which closed.
+The rows of the grade's flow runs give the flow's slack of its last
+functional round; hold in the row "gap" is at SS.
+
 Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
 routed database. Runs r19 to r21 were the first ECO runs, on
 uncommitted stages, of which only some figures were noted (one record for
@@ -59,4 +68,8 @@ r21     n/a          ECO           n/a       n/a        +7.5      n/a       n/a 
 r22     2e640e8      ECO           +23.8     0.0        +9.7      0         0      13,569
 r23     3d0f1b1      sign-off      +23.8     0.0        +9.7      0         0      13,569
 r24     3d1aa4d      release       +23.8     0.0        +9.7      0         0      13,569
+r25     60d1761      gap           -27.0     -1.84      +26.4     n/a       n/a    n/a
+r25     60d1761      ECO           -25.7     -1.27      +4.3      0         0      n/a
+r26     adf8f0f      rebuild       n/a       n/a        n/a       n/a       n/a    n/a
+r27     7e064b3      ECO           +23.1     0.0        +12.1     0         0      13,653
 ======  ===========  ============  ========  =========  ========  ========  =====  ========

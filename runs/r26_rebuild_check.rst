@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------------
+.. r26_rebuild_check.rst  Releases 1.0 and 1.1 rebuilt after a shared change
+.. ----------------------------------------------------------------------------
+
+===========================================================
+r26: releases 1.0 and 1.1 rebuilt after the flow's change
+===========================================================
+
+Commit adf8f0f gave the flow's stage scripts options that a grade's
+settings may set: the setup repair's options, more options of the tree
+builder, the registers of the threshold plan's cone, and a stage hook.
+Releases 1.0 and 1.1 set none, and their defaults are the values that the
+scripts held before. Run r26 is ``make release-rebuild-check`` at that
+commit: a clean clone built release 1.0's final layout, release 1.1's ECO
+to GDS and both releases' hand-off views from its committed files, and
+compared their hashes with ``runs/release_views.sha256``, which
+``scripts/view_hashes.py`` wrote from the builds of the signed-off
+releases (GDS dates masked).
+
+.. code-block:: text
+
+   adf8f0f Flow: options a grade's settings may set (...)
+   release rebuild: PASS, 26 files equal to runs/release_views.sha256
+
+The 26 files are the two final DEFs and, for each release, the GDS, LEF,
+netlist, the SS, TT and FF Liberty and SPEF, both modes' SDC and the scan
+chain order. The run took 22 minutes at 4 threads beside the grade's flow.
+The comparison fails on a reference with one hash changed
+(``make release-rebuild-compare REBUILD_BREAK=1``, seen failing).
