@@ -241,4 +241,66 @@ E8    The ECO round locks only cells      lesser    Every release 1.0 cell is   
       placement counts.
 ====  ==================================  ========  ================================  ==============================
 
+Review of the 1.25 GHz grade (release 1.2)
+==========================================
+
+The plan for the 1.25 GHz grade, release 1.1's function closed again at 800
+ps as a drop-in for the same slot (specification, section 18), was reviewed
+once and read a second time with the same brief, against the requirements and
+the plan. The review found three serious cases and one lesser one, and a
+fifth, lesser, was found while checking them. The plan's power, drop, SRAM
+and port-budget figures were recomputed and found right.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+G1    The plan closed only the wakeup     serious   The grade's first run times       run r25 (the class table of
+      loop and the flush input. Every               release 1.1's database at 800 ps  release 1.1's database and of
+      internal path loses the full 47               and lists every failing class.    a first layout), run r27
+      ps, so any path with 21.6 to 47 ps            The threshold plan's cone starts  (every class's worst slack
+      of slack at 847 ps fails: the                 at every failing register class,  after), the grade's sign-off
+      ready table's set path, outside               the ready table's set path and    (slack in both modes at SS and
+      the SLVT cone, comes to about 810             the flush compare included, and   FF)
+      ps in LVT. Release 1.0's database             setup repair may swap flavours
+      timed at 800 ps fails on 186                  on any failing path. Closure
+      endpoints in six classes.                     went class by class from the
+                                                    table.
+G2    Shared scripts could change while   serious   Releases 1.0's and 1.1's          the lock check in CI, ``make
+      only the DEFs of releases 1.0 and             sources, patches and              release-rebuild-check`` after
+      1.1 were compared. A view step                configurations are locked, and    each shared change (run r26)
+      extended for the grade could                  the grade adds its own files and
+      change their Liberty and SDC while            builds in a copy of its own. The
+      their DEFs stay.                              flow's one change gives options
+                                                    that stay unset for the
+                                                    releases. The rebuild check
+                                                    rebuilds both releases from a
+                                                    clean clone and compares 26
+                                                    files.
+G3    If the grade's layout left CI, a    serious   CI runs the grade's layout        CI's log (the steps named
+      new synthesis that renames the                through routing with the flow     ``grade_*``), the sign-off's
+      throttle's capture registers would            gates, the early sign-off, the    sdc and exceptions checks on
+      leave the shift constraints'                  floorplan and scan check and      the grade's layout, the
+      crossing-capture list matching                equivalence. Release 1.0's flow   README's CI section
+      nothing, and shift repair would               and release 1.1's ECO stage
+      fill the crossing with delay                  leave CI, covered by their own
+      cells.                                        targets and the rebuild check.
+                                                    The capture names come from the
+                                                    RTL's hierarchy and match the
+                                                    grade's netlist.
+G4    An RTL change that moves a          lesser    Only RTL changes that             equivalence of the grade's
+      register cannot be proved by                  equivalence proves equal to       netlists with release 1.1's
+      equivalence, and a mutant that                release 1.1's RTL may be made.    patched RTL (``make
+      survives in new logic cannot get a            None was needed: the grade's RTL  grade-equiv`` and the
+      better test, because the bench is             is release 1.1's. The project's   sign-off's equiv check)
+      locked.                                       ``tb/pending`` lists no bench
+                                                    item.
+G5    The write windows of ``PORT_EN``    lesser    The interface and the release     the locked bench at 800 ps in
+      and ``LIMIT`` are stated in core              note restate the windows at 800   the grade's sign-off (runs r25
+      cycles at a 10 ns to 847 ps ratio,            ps: *w*\ :sub:`s` is *w* + 12 or  and r28), the interface's
+      which is 12.5 at 800 ps.                      *w* + 13, and a ``LIMIT`` write   crossings section, the release
+                                                    governs from *w* + 17 to *w* +    1.2 note
+                                                    19.
+====  ==================================  ========  ================================  ==============================
+
+
 The layout runs named in the tables are recorded in runs/.

@@ -187,7 +187,7 @@ run at 100 MHz from the tester.
 ================  ====  ======  ============================================================
 Port              Dir   Width   Meaning
 ================  ====  ======  ============================================================
-``clk``           in    1       core clock, 847 ps
+``clk``           in    1       core clock, 847 ps (800 ps in the 1.25 GHz grade)
 ``rst_n``         in    1       core reset, active low, may be asserted asynchronously,
                                 synchronized by two ``clk`` flops
 ``pclk``          in    1       APB clock, 10 ns
@@ -512,6 +512,30 @@ Write           Effect in the core
                 *w* + 18 at 10 ns and 847 ps), and the old one until then.
                 No other value governs in between.
 ==============  ============================================================
+
+In the 1.25 GHz grade (release 1.2) ``clk`` is 800 ps, so a ``pclk``
+period spans 12.5 core cycles and *w*\ :sub:`s` is *w* + 12 or *w* + 13.
+The windows then read as follows; those counted from *w* do not depend on
+the ratio and stand as above.
+
+==============  ============================================================
+Write           Effect in the core at 10 ns and 800 ps
+==============  ============================================================
+``PORT_EN``     new enables govern select from a cycle in *w* + 2 to *w* + 4
+                on
+``BIST_CTRL``   the start is sampled in a cycle *s* in *w* + 2 to *w* + 4
+``ERROR``       the written bits clear in the core by *w* + 4, and a read
+                whose access phase starts 4 ``pclk`` cycles after the write
+                shows the clear
+``THROTTLE``    the new limit governs the throttle from a cycle in
+                *w*\ :sub:`s` + 5 to *w*\ :sub:`s` + 6 on, which is *w* + 17
+                to *w* + 19, and the old one until then
+==============  ============================================================
+
+The grade changes nothing else at the ports: every port, width, edge,
+layer, reset rule and cycle count of this document holds. Only the port
+timing changes, with the clock: the budgets are given in the
+specification, section 18.1.
 
 Issue throttle
 --------------
