@@ -102,8 +102,15 @@ grade-handoff: grade-final
 	$(GRADE_MAKE) handoff HANDOFF_RELEASE=1.0
 	ln -sfn $(GRADE)/handoff_1.0 build/handoff_1.2
 
+# The port timing table of the grade's SS model, at 800 ps and the grade's
+# budgets, with the mean clock arrivals that the model's session printed
+GRADE_BUDGETS  = 322,440,402,322,359,402
+GRADE_ARRIVAL  = $$(sed -n 's/^mean arrival of $(1) at slow: \(.*\) ps$$/\1/p' $(GRADE_DIR)/handoff_1.0/log_slow.txt)
+
 grade-port-timing:
-	@$(GRADE_MAKE) port-timing HANDOFF_RELEASE=1.0
+	@python3 scripts/port_timing.py $(GRADE_DIR)/handoff_1.0/phlox_iq.slow.lib \
+		--clk-arrival "$(call GRADE_ARRIVAL,clk)" --pclk-arrival "$(call GRADE_ARRIVAL,pclk)" \
+		--clk-period 800 --budgets $(GRADE_BUDGETS)
 
 # The throttle ECO's checks, pointed at the grade's layout, copy and views:
 # floorplan and scan, clock window with the throttle's registers among the

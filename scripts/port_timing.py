@@ -367,11 +367,11 @@ def tenths(value):
     return Decimal(repr(round(value, 6))).quantize(TENTH, ROUND_HALF_UP)
 
 
-def evaluate(model, arrivals):
+def evaluate(model, arrivals, periods=CLOCK_PERIOD, groups=GROUPS):
     constraints = ("rise_constraint", "fall_constraint")
     rows, holds = [], {}
-    for name, hold_name, direction, clock, budget, ports in GROUPS:
-        period, arrival = CLOCK_PERIOD[clock], arrivals[clock]
+    for name, hold_name, direction, clock, budget, ports in groups:
+        period, arrival = periods[clock], arrivals[clock]
 
         # The printed figure, rounded to 0.1 ps, is the one used below, so that
         # every row can be checked by hand.
@@ -438,16 +438,36 @@ def arrival(text):
     return value
 
 
+def budgets(text):
+    try:
+        values = [int(part) for part in text.split(",")]
+    except ValueError:
+        values = []
+    if len(values) != 6 or min(values) <= 0:
+        raise argparse.ArgumentTypeError(f"{text!r} is not six budgets in ps")
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser(description="Port timing of the block's Liberty model.")
     parser.add_argument("library", help="timing model, phlox_iq.slow.lib")
     parser.add_argument("--clk-arrival", type=arrival, required=True, help="mean arrival of clk, ps")
     parser.add_argument("--pclk-arrival", type=arrival, required=True, help="mean arrival of pclk, ps")
+    parser.add_argument("--clk-period", type=arrival, default=CLOCK_PERIOD["clk"],
+                        help="core clock period, ps (default: the 1.18 GHz part's 847)")
+    parser.add_argument("--budgets", type=budgets, default=None,
+                        help="the six core port budgets in ps, dispatch,load,flush,credits,issue,training "
+                             "(default: the 1.18 GHz part's)")
     options = parser.parse_args()
 
+    periods = dict(CLOCK_PERIOD, clk=options.clk_period)
+    groups = GROUPS
+    if options.budgets is not None:
+        groups = tuple(group[:4] + (value,) + group[5:] for group, value in zip(GROUPS, options.budgets)) + \
+            GROUPS[len(options.budgets):]
     try:
         model = Model(options.library)
-        rows, holds = evaluate(model, {"clk": options.clk_arrival, "pclk": options.pclk_arrival})
+        rows, holds = evaluate(model, {"clk": options.clk_arrival, "pclk": options.pclk_arrival}, periods, groups)
     except ModelError as error:
         sys.exit(f"port_timing: {error}")
 
