@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. r26_rebuild_check.rst  Releases 1.0 and 1.1 rebuilt after a shared change
+.. r26_rebuild_check.rst  Releases 1.0 and 1.1 rebuilt after shared changes
 .. ----------------------------------------------------------------------------
 
-===========================================================
-r26: releases 1.0 and 1.1 rebuilt after the flow's change
-===========================================================
+======================================================
+r26: releases 1.0 and 1.1 rebuilt after shared changes
+======================================================
 
 Commit adf8f0f gave the flow's stage scripts options that a grade's
 settings may set: the setup repair's options, more options of the tree
@@ -27,3 +27,12 @@ netlist, the SS, TT and FF Liberty and SPEF, both modes' SDC and the scan
 chain order. The run took 22 minutes at 4 threads beside the grade's flow.
 The comparison fails on a reference with one hash changed
 (``make release-rebuild-compare REBUILD_BREAK=1``, seen failing).
+
+The check ran again at commit 43697ce, after the port timing script gained an
+optional period and budgets (unset for releases 1.0 and 1.1), and passed
+the same way:
+
+.. code-block:: text
+
+   43697ce Port timing table: optional core period and port budgets, unchanged by default; the grade's table at 800 ps and its budgets (make grade-port-timing)
+   release rebuild: PASS, 26 files equal to runs/release_views.sha256
