@@ -56,6 +56,12 @@ if {$::env(PLACE_STEP) eq "global"} {
             -buffer_name port_${name} -net_name port_${name}_net
     }
 
+    # A grade's settings may hold these buffers against the repairs to come,
+    # which at a higher effort take out buffers that they find needless.
+    if {[info exists keep_scan_port_buffers] && $keep_scan_port_buffers} {
+        set_dont_touch [get_cells port_scan_*]
+    }
+
     estimate_parasitics -placement
     repair_design
 
