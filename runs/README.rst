@@ -29,6 +29,9 @@ laid release 1.1's RTL out at 800 ps with release 1.0's settings; its class
 tables are in its record. Run r26 rebuilt releases 1.0 and 1.1 after the
 flow's one shared change and found all 26 layout and view files unchanged.
 Run r27 is the grade's first attempt with its own settings, which closed.
+Run r28, the first whole sign-off of r27's layout, failed one item (a scan
+input without its buffer) and was stopped; its row has no figures. Run r29
+is the mended layout, release 1.2's.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
@@ -72,4 +75,6 @@ r25     60d1761      gap           -27.0     -1.84      +26.4     n/a       n/a 
 r25     60d1761      ECO           -25.7     -1.27      +4.3      0         0      n/a
 r26     adf8f0f      rebuild       n/a       n/a        n/a       n/a       n/a    n/a
 r27     7e064b3      ECO           +23.1     0.0        +12.1     0         0      13,653
+r28     7e064b3      sign-off      n/a       n/a        n/a       0         0      n/a
+r29     8f0bdf2      ECO           +31.8     0.0        +11.0     0         0      13,718
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
