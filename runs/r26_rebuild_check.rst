@@ -36,3 +36,12 @@ the same way:
 
    43697ce Port timing table: optional core period and port budgets, unchanged by default; the grade's table at 800 ps and its budgets (make grade-port-timing)
    release rebuild: PASS, 26 files equal to runs/release_views.sha256
+
+It ran a third time at commit 8f0bdf2, after commit ca9b71f, whose
+placement stage holds the scan port buffers when a grade's settings ask
+(release 1.0's and 1.1's do not), and passed the same way:
+
+.. code-block:: text
+
+   8f0bdf2 Grade settings, attempt 1 amended: hold the scan port buffers, which high-effort repair removed (scan_in[0] left without a buffer, sign-off run r28's one failure)
+   release rebuild: PASS, 26 files equal to runs/release_views.sha256
