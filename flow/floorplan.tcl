@@ -117,6 +117,41 @@ place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [on_track $pin_l
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.096
 
+# A later grade that must fit release 1.0's slot names release 1.0's
+# floorplan DEF as pin_template in its settings. Every pin then takes the
+# layer, shape and status that it has there, so that the pins, their order
+# and the abstract stay release 1.0's. Release 1.0 and 1.1 set none.
+if {[info exists pin_template]} {
+    set stream [open $pin_template]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nPINS ([0-9]+) ;(.*?)\nEND PINS} $text -> listed pins]} {
+        error "pin template: no PINS section in $pin_template"
+    }
+    set tech  [[ord::get_db] getTech]
+    set moved 0
+    foreach {- name layer x1 y1 x2 y2 status x y orient} [regexp -all -inline \
+            {\- (\S+) \+ NET [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} $pins] {
+        if {$orient ne "N"} { error "pin template: $name is placed $orient, not N" }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pin template: no port $name in the design" }
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1} { error "pin template: $name has [llength $bpins] pins" }
+        set bpin [lindex $bpins 0]
+        foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        # DEF's FIXED is the database's FIRM.
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        incr moved
+    }
+    set ports [llength [$block getBTerms]]
+    if {$moved != $listed || $moved != $ports} {
+        error "pin template: $moved pins read of $listed listed, against $ports ports"
+    }
+    puts "pin template: $moved pins as in $pin_template"
+}
+
 # =============================================================================
 # Reports
 # =============================================================================
