@@ -64,7 +64,10 @@ $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
 	rm -rf $(GRADE_SRC)/next
 	python3 scripts/eco_design.py $(GRADE_TREE)/design.json $(GRADE_TREE) > $@.new && mv $@.new $@
 
-grade-src: $(GRADE_SRC)/design.json
+# The grade's pins are release 1.0's, read from its floorplan DEF.
+GRADE_PINS = build/flow/floorplan/phlox_iq.odb
+
+grade-src: $(GRADE_SRC)/design.json $(GRADE_PINS)
 
 # =============================================================================
 # Layout, in the copy
