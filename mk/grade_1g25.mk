@@ -22,7 +22,8 @@ GRADE_STAGES   = $(sort $(wildcard $(GRADE)/flow/*.tcl))
 # What the copy holds: the sources, the flow and the checks, without this
 # file, so that the copy cannot start a copy of its own.
 GRADE_COPY     = Makefile tools flow scripts tests rtl tb model constraints design.json signoff
-GRADE_MAKE     = $(MAKE) --no-print-directory -C $(GRADE_TREE)
+# The grade's functional ECO round takes the clock trim as its edits.
+GRADE_MAKE     = $(MAKE) --no-print-directory -C $(GRADE_TREE) ECO_EDITS=flow/grade_clock_trim.tcl
 # Release 1.0's abstract, which the grade's must equal
 GRADE_REFERENCE = build/handoff_1.0/phlox_iq.lef
 
