@@ -430,7 +430,7 @@ proc next_stage { net } {
         if { ($pin eq "SI" && [regexp {^SDF} [cell_of $inst]]) || ($pin eq "D" && [regexp {^DLL} [cell_of $inst]]) } {
           return $inst
         }
-        if { [regexp {^(BUF|HB|INV)} [cell_of $inst]] } {
+        if { [regexp {^(BUF|HB|INV|CKINV)} [cell_of $inst]] } {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -451,7 +451,7 @@ proc reaches_port { net port } {
         }
       }
       foreach iterm [loads_of $net] {
-        if { [regexp {^(BUF|HB|INV)} [cell_of [$iterm getInst]]] } {
+        if { [regexp {^(BUF|HB|INV|CKINV)} [cell_of [$iterm getInst]]] } {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
@@ -551,7 +551,7 @@ while { [llength $frontier] > 0 } {
     set loads [loads_of $net]
     set worst_fanout [expr { max($worst_fanout, [llength $loads]) }]
     foreach iterm $loads {
-      if { [regexp {^(BUF|HB|INV)} [cell_of [$iterm getInst]]] } {
+      if { [regexp {^(BUF|HB|INV|CKINV)} [cell_of [$iterm getInst]]] } {
         lappend next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
