@@ -120,10 +120,11 @@ grade-port-timing:
 # floorplan and scan, clock window with the throttle's registers among the
 # sinks, SLVT share, utilization, shift through every chain, four-state runs,
 # the final-netlist checks and the LEF against release 1.0's. The hand-off
-# constraints are checked in the copy.
+# constraints are checked in the copy. With THROTTLE_BREAK=1 the bad inputs
+# are release 1.0's chain file and layout, as for release 1.1.
 GRADE_CHECK_VARS = THROTTLE_BUILD=$(GRADE_DIR) THROTTLE_OUT=$(GRADE_DIR)/checks \
 	THROTTLE_NETLIST_OUT=$(GRADE_DIR)/netlist_checks THROTTLE_CHAINS=$(GRADE_FLOW)/stitch/scan_chains.txt \
-	THROTTLE_HANDOFF=$(GRADE_DIR)/handoff_1.0 THROTTLE_REFERENCE=$(GRADE_REFERENCE) RELEASE_FLOW=$(GRADE_FLOW)
+	THROTTLE_HANDOFF=$(GRADE_DIR)/handoff_1.0 THROTTLE_REFERENCE=$(GRADE_REFERENCE)
 
 grade-checks:
 	@status=0; \
