@@ -45,3 +45,18 @@ placement stage holds the scan port buffers when a grade's settings ask
 
    8f0bdf2 Grade settings, attempt 1 amended: hold the scan port buffers, which high-effort repair removed (scan_in[0] left without a buffer, sign-off run r28's one failure)
    release rebuild: PASS, 26 files equal to runs/release_views.sha256
+
+It ran a fourth time at commit 70af42c, after commit f01ded1, whose
+floorplan stage takes every pin's shape from a template DEF when a grade's
+settings name one (release 1.0's and 1.1's do not), and passed the same
+way:
+
+.. code-block:: text
+
+   70af42c Grade: the functional ECO round slows the leaf buffers of clk pins ...
+   release rebuild: PASS, 26 files equal to runs/release_views.sha256
+
+Commit 0bc41ac changed the floorplan and scan check alone, which writes
+no layout or view, and the check still passes on both releases' layouts
+in the same way (its chain trace only passes more inverter cells).
+
