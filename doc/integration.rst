@@ -16,7 +16,10 @@ adds the issue throttle as a functional ECO on that layout, and section 10
 is its release note. ``make handoff`` writes release 1.1's views into
 ``build/handoff``, and ``make handoff HANDOFF_RELEASE=1.0`` writes release
 1.0's into ``build/handoff_1.0``. Sections 1 to 9 describe release 1.0 and
-hold for release 1.1 where section 10 names no difference.
+hold for release 1.1 where section 10 names no difference. Release 1.2 is
+the 1.25 GHz grade, release 1.1's function laid out again at 800 ps for the
+same slot; section 11 is its release note, and ``make grade-handoff`` writes
+its views, to which ``build/handoff_1.2`` links.
 
 1. Views
 ========
@@ -307,3 +310,92 @@ minimum input delay of 0 is +16.6 ps on dispatch (``disp_payload[86]``),
 inputs. ``clk`` reaches every register and SRAM clock pin 332.1 to 351.0 ps
 after its pin at SS (release 1.0: 331.8 to 350.9 ps), and ``pclk`` its 115
 registers 122.2 to 137.7 ps after its pin.
+
+11. Release 1.2, the 1.25 GHz grade
+===================================
+
+Release 1.2 is release 1.1's function laid out again from synthesis and
+closed at 800 ps (1.25 GHz), for a core whose neighbouring blocks run at the
+same grade. It is a drop-in for release 1.1's slot: the outline, pins, pin
+order, layers, bump array and power grid are release 1.0's, and its LEF
+equals release 1.0's (*Phlox-IQ Specification*, section 18). ``make
+grade-handoff`` writes its views into ``build/grade_1g25/handoff_1.0``, to
+which ``build/handoff_1.2`` links: the same set as in section 1, from the
+grade's final database, each timing model and SPEF in a session of its own
+with one corner loaded, from the grade's constraints at 800 ps.
+
+==========================  ==================================================
+Item                        Release 1.2 against release 1.1
+==========================  ==================================================
+``clk``                     800 ps; ``pclk`` and the shift clocks stay at
+                            10 ns
+ports                       unchanged, names, widths, sides and layers alike
+LEF                         equal to release 1.0's (checked)
+register map, ``ID``        unchanged, ``VERSION`` 0x02
+latency and throughput      unchanged in cycles, at every ``LIMIT``
+port budgets                each the 1.18 GHz figure times 800/847, rounded
+                            up to the ps: the table below
+write windows               ``PORT_EN`` from *w* + 2 to *w* + 4 as before;
+                            a ``LIMIT`` write governs from *w* + 17 to
+                            *w* + 19 (*w* + 16 to *w* + 18 at 847 ps)
+timing views                written from the grade's layout and constraints
+scan                        16 chains of 751 and 752 flops; the 114
+                            ``pclk`` flops lead chain 0, ahead of its lockup
+                            latch (chain 10 at release 1.1); the chain
+                            order is new
+power and drop              152.5 mW in the power-virus window (145.1 at
+                            release 1.1); drop 1.81% VDD, 2.19% VSS; both
+                            measured on run r29's layout (run r30)
+==========================  ==================================================
+
+The port budgets of the grade, counted from the mean clock arrival at the
+registers as before, and what remains inside the block:
+
+================  ==========  ==========  ================================
+Port group        1.18 GHz    1.25 GHz    Inside the block at 1.25 GHz
+================  ==========  ==========  ================================
+dispatch, input   340 ps      322 ps      453 ps
+load tags, input  465 ps      440 ps      335 ps
+flush, input      425 ps      402 ps      373 ps
+credits, output   340 ps      322 ps      453 ps
+issue, output     380 ps      359 ps      416 ps
+training, output  425 ps      402 ps      373 ps
+APB, both         5 ns        5 ns        4,975 ps
+================  ==========  ==========  ================================
+
+The port timing of release 1.2's SS model is given below, computed as in
+section 4 but at 800 ps and the grade's budgets (``make
+grade-port-timing``, from the views of run r29's layout). The mean clock
+arrival at the registers in the model's session is 313.6 ps for ``clk``
+and 71.4 ps for ``pclk``.
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   322         setup 64.5, disp_pred_last    396.9        +74.9
+                              [5]
+load tags, input  440         setup -111.7, ld_tag[6]       573.1        +133.1
+flush, input      402         setup -18.8, flush_rob[0]     480.2        +78.2
+credits, output   322         616.7, credit_count[21]       441.1        +119.1
+issue, output     359         628.3, iss_rob[61]            428.9        +69.9
+training, output  402         564.4, train_valid[6]         496.0        +94.0
+APB, input        5,000       setup 806.4, apb_paddr[9]     9,097.2      +4,097.2
+APB, output       5,000       298.5, apb_prdata[16]         9,733.0      +4,733.0
+================  ==========  ============================  ===========  ==========
+
+Every port group keeps a margin of 69.9 ps or more in the model, which,
+like release 1.1's, carries no OCV derate. Hold against a minimum input
+delay of 0 is +27.2 ps on dispatch (``disp_payload[89]``), +54.9 ps on flush
+(``flush_valid``), +67.6 ps on the load tags (``ld_tag[7]``) and +42.2 ps on
+the APB inputs (``apb_pwdata[4]``). ``clk`` reaches every register and SRAM
+clock pin 328.4 to 347.7 ps after its pin at SS, skew 19.4 ps (release 1.1:
+332.1 to 351.0 ps), and ``pclk`` its 115 registers 100.7 to 106.6 ps after
+its pin.
+
+Release 1.2 is not signed off (README, section 6): its layout's whole
+sign-off run is still to be run. The views above come from that layout (run
+r32), whose project checks all pass and whose LEF equals release 1.0's. The
+throttle of release 1.1 is the chip's means of keeping issue below the
+power-virus level at the faster clock. Everything that this section does
+not name is as in release 1.1: the register map, the reset rules, the scan
+interface, the BIST and the SRAM replacement.

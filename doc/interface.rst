@@ -391,7 +391,7 @@ Port budgets
 
 The external delays of every port, counted from the mean clock arrival, are
 the specification's targets and are listed in the *Phlox-IQ Specification*,
-section 15.4.
+section 15.4; those of the 1.25 GHz grade (release 1.2) in its section 18.1.
 
 Throttled ports
 ---------------
@@ -535,7 +535,7 @@ Write           Effect in the core at 10 ns and 800 ps
 The grade changes nothing else at the ports: every port, width, edge,
 layer, reset rule and cycle count of this document holds. Only the port
 timing changes, with the clock: the budgets are given in the
-specification, section 18.1.
+specification, section 18.1, and section 3.8 points to them.
 
 Issue throttle
 --------------

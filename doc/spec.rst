@@ -26,6 +26,8 @@ index. The 92-bit payload of each entry is kept in two SRAM macros. An APB
 slave on its own clock holds the port enables, the event counters, the BIST
 control and the error bits. Release 1.1 adds an issue throttle, a limit set
 over APB that keeps a rotating set of ports from granting (section 16).
+Release 1.2 is a 1.25 GHz grade of release 1.1, laid out again at 800 ps
+for the same slot (section 18).
 
 The block's size parameter and the widths that follow from it are listed
 below.
@@ -1197,3 +1199,210 @@ registers, so the layout holds 271 cells more. Hold is 0.19 ps lower on the
 same input path as in release 1.0. Its data and capture clock are
 unchanged, but the register nearest the mean clock arrival, from which the
 port delays count, moved with the 20 new flops.
+
+The 1.25 GHz grade (release 1.2)
+================================
+
+The chip's top part runs the cores at 1.25 GHz (800 ps) in the same core
+floorplan. Release 1.2 is release 1.1's function laid out again from
+synthesis and closed at 800 ps, as a drop-in for the same slot: the same
+outline, pins, pin order, bump array and set of hand-off views, and the same
+targets but the clock and the port budgets. It is signed off under its own
+configuration, ``signoff/phlox_iq_1g25.toml``, which includes the grade's
+locked limits, and its rows of the sign-off record stand under
+``phlox_iq_1g25``.
+
+Targets
+-------
+
+Only the clock and the port budgets change. ``clk`` is 800 ps at SS with
+25 ps setup and 8 ps hold uncertainty and 5% OCV, hold is checked at SS and
+FF, and ``pclk`` and the shift clocks stay at 10 ns. The neighbouring blocks
+move to the same grade, so each port budget keeps its share of the period:
+the 1.18 GHz figure times 800/847, rounded up to the ps. What remains inside
+the block after the 25 ps setup uncertainty is given in the last column.
+
+================  ==========  ==========  ================================
+Port              1.18 GHz    1.25 GHz    Inside the block at 1.25 GHz
+================  ==========  ==========  ================================
+``disp_`` input   340 ps      322 ps      453 ps (29 ps less)
+``ld_`` input     465 ps      440 ps      335 ps (22 ps less)
+``flush_`` input  425 ps      402 ps      373 ps (24 ps less)
+``credit_``       340 ps      322 ps      453 ps (29 ps less)
+output
+``iss_`` output   380 ps      359 ps      416 ps (26 ps less)
+``train_``        425 ps      402 ps      373 ps (24 ps less)
+output
+``apb_`` both     5 ns        5 ns        unchanged
+``scan_`` both,   5 ns        5 ns        unchanged
+shift
+================  ==========  ==========  ================================
+
+Every bound written in core periods follows the period: the reset inputs'
+bound, the scan ports' bound in the functional mode and the crossings'
+one-period bound are 800 ps. Every other target holds as for release 1.1:
+skew at most 60 ps and every register and SRAM clock pin between 320 and
+380 ps at SS, SLVT at most 32% of the cells, static drop at most 2.4% per
+rail at the grade's power-virus power, the 16 SRAMs at least 1.27 mW each
+(the specification's 1.2 mW scaled to the clock, 20.3 mW for the 16), 16
+scan chains within one flop with the ``pclk`` flops at the head of one chain
+ahead of its lockup latch, signals on M1 to M7, six micro-ops a cycle, every
+latency in cycles of release 1.1, routed utilization at 62% within 2 points,
+and release 1.0's outline and pins.
+
+The gap at 800 ps
+-----------------
+
+Release 1.1's routed database timed at 800 ps with the grade's constraints
+(flow extraction, SS, propagated clocks, run r25) fails on 197 endpoints,
+worst -27.0 ps, -1.84 ns in all. Every internal path loses the full 47 ps,
+so every path that had less than 47 ps of slack at 847 ps fails, not the
+loop alone. By class:
+
+==============================================================  =========  ========
+Class                                                           Endpoints  Worst ps
+==============================================================  =========  ========
+wakeup loop into ``fast_ready``                                 123        -27.0
+R-stage select to the SRAM read address and read enable         14         -24.7
+flush state to the ready table's ``recent_valid``               5          -17.7
+slow-source ready update into ``slow_ready``                    27         -11.1
+``disp_pred_last`` to the dispatch equal and bypass flags       7          -12.5
+late-wake flags, from the delayed tag copy                      5          -26.4
+``flush_rob`` to ``younger``, issue and training valid          12         -7.2
+credit counts and ``fast_early``                                4          -6.0
+==============================================================  =========  ========
+
+The same RTL laid out again at 800 ps with release 1.0's settings still
+failed on 105 endpoints, worst -19.2 ps (run r25). Its setup repair swapped
+no threshold flavour, so RVT adders of the credit counts and RVT and LVT
+cells of the ready table's set path stayed slow, and the threshold plan's
+cone started at ``fast_ready`` alone.
+
+Closure
+-------
+
+The grade's settings (``grade_1g25/settings``) close every class in the
+layout, with no RTL change, in the first attempt (run r27), and hold with
+release 1.0's pins (runs r29 to r32):
+
+- the threshold plan's cone starts at every register class of the table
+  above, so the fast bus, the ready table's set logic, the flush compare and
+  the credit counters rank for SLVT with the loop, by slack, at release
+  1.0's budget;
+- setup repair may swap the threshold flavour of any cell on a failing path,
+  and gives SLVT back where slack allows; the share is checked against the
+  cap after every repair;
+- the layout tool's effort is high in every stage, so that setup repair
+  rebuilds the cones of failing paths and places around them again;
+- the buffers on the scan ports are held against repair, which at that
+  effort took them out and left ``scan_in[0]`` unbuffered (sign-off run
+  r28's one failure);
+- every pin takes its shape from release 1.0's floorplan, so that the
+  abstract equals release 1.0's (run r29's pins, placed anew, differed);
+- the functional ECO round slows to RVT, in place, the clock leaf buffers
+  of every pin that arrives before 323 ps, since with release 1.0's pins
+  20 register clock pins came at 319.4 ps, under the window (run r32).
+
+The share of SLVT cells fell from 26.4% to 16.1%. Equivalence proves the
+grade's synthesized netlist equal to release 1.1's patched RTL and its
+final netlist equal to the synthesized one.
+
+Loop budget at 800 ps
+---------------------
+
+The worst ready-to-ready path of release 1.2's layout (run r32, flow
+extraction at SS) runs from ``fast_ready`` of queue 4 to ``fast_ready`` of
+queue 2. Its steps are measured, not estimated.
+
+================================================  ========
+Step                                              SS ps
+================================================  ========
+clock to output (``SDFHx1``)                      68.5
+request and age-matrix select to the grant        245.8
+grant to destination tag multiplexer              79.8
+fast bus, three repeaters                         120.3
+compare, OR over the slots and ready update       201.5
+logic                                             715.9
+setup                                             14.1
+setup uncertainty                                 25.0
+launch latency over capture latency, with OCV     21.5
+and the common path's credit
+total                                             776.5
+slack against 800 ps (as timed)                   +23.4
+================================================  ========
+
+Against the SLVT column of section 15.2 the logic takes 82 ps more: the
+fast bus takes 120 ps instead of 182, but the select 246 ps instead of 165
+and the compare, OR and update 202 ps against 156 with its setup. The
+clock terms come to 47 ps (uncertainty and the measured launch-to-capture
+difference) instead of the 145 ps that the estimate held for the whole skew
+window, the data derate and the clock OCV, and that is where the loop's
+margin at 800 ps comes from. Two weak repeaters remain on this path: two
+``INVx1`` on the fast bus drive 6 and 11 loads at 65 and 96 ps of slew,
+and their RVT ``AO32x1`` load takes 77 ps, the pattern that release 1.0's
+worst loop path showed. Repair left them because the path meets. The flush
+input, of 373 ps inside the block, meets by +22.6 ps at
+``u_queue6.younger[12]``, and is the block's worst setup path in the flow's
+timing. The worst slack of each class is in run r32's record.
+
+Write windows at 800 ps
+-----------------------
+
+The windows in which a ``PORT_EN`` or ``LIMIT`` write takes effect were
+stated in core cycles at a 10 ns to 847 ps ratio. At 800 ps a ``pclk``
+period spans 12.5 core cycles, so *w*\ :sub:`s`, the cycle of the ``pclk``
+edge after the write's, is *w* + 12 or *w* + 13, and a ``LIMIT`` write
+governs from *w*\ :sub:`s` + 5 to *w*\ :sub:`s` + 6, that is *w* + 17 to
+*w* + 19. The windows counted from *w* alone (``PORT_EN``, ``BIST_CTRL`` and
+``ERROR``) stand as at 847 ps. The interface gives them all (section 4.4).
+
+Power, drop and what the drop-in fixes
+--------------------------------------
+
+Dynamic power follows the clock. The plan expected the power-virus power
+to rise from release 1.1's 145.1 mW to about 153 mW, and the static drop
+on VSS, the worse rail, from 2.07% to about 2.2%, inside 2.4%, so release
+1.0's grid stays. The sign-off run r30 measured 152.5 mW in the power-virus
+window (the 16 SRAMs 96.9 mW, the clock network 7.6 mW, leakage 2.3 mW)
+and a static drop of 1.81% on VDD and 2.19% on VSS, with release 1.0's
+grid and bump array, on run r29's layout. The SRAMs count 96.9 mW against
+the 20.3 mW that the grade requires. Release 1.1's throttle is the chip's
+means of capping the power below the virus level.
+
+The drop-in fixes what the slot's neighbours and the core's floorplan see:
+release 1.0's outline (112.86 by 225.72 um), every pin with its name, edge,
+layer, position and order, the bump array, the power grid and the set of
+hand-off views. The grade's LEF equals release 1.0's, which the project's
+LEF comparison checks. The layout inside is new: the netlist, the
+placement, the clock tree, the scan chain order, the parasitics and the
+timing models.
+
+Sign-off
+--------
+
+The grade's configuration, ``signoff/phlox_iq_1g25.toml``, includes the
+grade's locked limits and release 1.0's bump model, names the grade's copy
+of the design and constraints, and lists the crossings of release 1.1 with
+their reasons. The grade's figures from its sign-off run (run r30), beside
+release 1.1's (run r23):
+
+==============================  ===============  ===============
+Figure                          release 1.1      r30 (layout of
+                                                 r29)
+==============================  ===============  ===============
+clock period                    847 ps           800 ps
+cells after synthesis           80,456           80,480
+setup, functional mode, SS      +23.8 ps         +35.7 ps
+hold, FF                        +9.7 ps          +11.2 ps
+power-virus power               145.1 mW         152.5 mW
+static drop, VDD and VSS        1.72%, 2.07%     1.81%, 2.19%
+cell area                       13,569 um2       13,597 um2
+SLVT share                      25.8%            18.2%
+==============================  ===============  ===============
+
+Run r30 signed off run r29's layout, whose floorplan had placed the pins
+anew, so its LEF differs from release 1.0's in 2,007 of 2,080 pins and it is
+no drop-in. Release 1.2's layout is run r32's, with release 1.0's pins and
+the clock trim, whose project checks all pass and whose LEF equals release
+1.0's; it had a partial sign-off run (run r33) and no whole one, so release
+1.2 is not signed off, and ``signoff/pending`` says so.

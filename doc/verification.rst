@@ -270,3 +270,55 @@ Known weaknesses of release 1.1's bench are these.
   among its twelve runs, because the sign-off allows twelve. Their cases
   run inside the twelve.
 
+
+5. Release 1.2, the 1.25 GHz grade
+==================================
+
+The grade's function is release 1.1's, and so are its bench and reference
+model: ``tb/``, ``model/`` and release 1.1's bench patch are locked for the
+grade, which adds no test. The grade's design description gives ``clk`` at
+0.800 ns, so the sign-off runs the twelve runs of release 1.1's bench at
+800 ps against ``pclk`` at 10 ns, a clock ratio of 12.5. The bench takes the
+``LIMIT`` and ``PORT_EN`` windows from the clocks it runs, so their checks
+hold at that ratio too, which the interface restates at 800 ps (section
+4.4).
+
+The first function check of the grade was the locked bench at 800 ps alone
+(run r25): every run BENCH PASS, 6.0 micro-ops a cycle. The results of the
+grade's sign-off run from a clean checkout (run r30) are given below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+lock                         3 of 3 items passed: the bench, model and release 1.1's
+                             patches equal the locked copies
+bench                        16 of 16 items passed at 800 ps, every run BENCH PASS
+coverage                     passed: 100% of 588 lines and 204 branches (90% needed)
+mutants                      passed: 29 of 30 caught over all modules and 19 of 20
+                             in control logic; the survivors are release 1.0's
+                             known two (the divide tag bit, the SRAM read enable
+                             stuck at 1 outside BIST)
+gatesim                      24 of 24 items passed, on the synthesized and the final
+                             netlist of run r29's layout
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 131,
+                             ``virus_end_ns`` 185
+===========================  ========================================================
+
+The function checks of CI (lock, design, bench, coverage and mutants of the
+grade's configuration) gave the same results in a clean clone of commit
+8f0bdf2. Gate-level runs of release 1.2's own layout (run r32) were part of
+run r33's second half, given in its record.
+
+The project's ``tb/pending`` lists no bench item. No RTL was changed for
+the grade, so every mutant is one of release 1.1's.
+
+Known weaknesses of the grade's verification are these, besides release
+1.1's.
+
+- The sign-off's ``rtl`` check judged 40 of its 38,953 compare points, the
+  credit counters, by 20,000 random cycles rather than by proof (run r28),
+  after high-effort repair rebuilt their cones. The project's equivalence
+  proved the grade's synthesized netlist equal to the RTL and its final
+  netlist equal to the synthesized one, so the layout is proved by the
+  chain of the two.
+- The bench runs at one clock ratio for the grade, 10 ns against 800 ps.

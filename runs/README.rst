@@ -31,7 +31,11 @@ flow's one shared change and found all 26 layout and view files unchanged.
 Run r27 is the grade's first attempt with its own settings, which closed.
 Run r28, the first whole sign-off of r27's layout, failed one item (a scan
 input without its buffer) and was stopped; its row has no figures. Run r29
-is the mended layout, release 1.2's.
+is the mended layout. Run r30 is ``make grade-signoff`` with ``--record``
+from a clean checkout, on r29's layout, whose pins proved to differ from
+release 1.0's. Runs r31 and r32 gave the grade release 1.0's pins and
+trimmed its earliest clock leaves; r32's is release 1.2's layout, and run
+r33 the partial sign-off on it.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
@@ -77,4 +81,7 @@ r26     adf8f0f      rebuild       n/a       n/a        n/a       n/a       n/a 
 r27     7e064b3      ECO           +23.1     0.0        +12.1     0         0      13,653
 r28     7e064b3      sign-off      n/a       n/a        n/a       0         0      n/a
 r29     8f0bdf2      ECO           +31.8     0.0        +11.0     0         0      13,718
+r30     8f0bdf2      sign-off      +35.7     0.0        +11.2     0         0      13,597
+r31     691e357      ECO           +16.0     0.0        +11.3     0         0      n/a
+r32     70af42c      ECO           +16.5     0.0        +11.3     0         0      13,693
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
