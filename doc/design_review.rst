@@ -256,26 +256,26 @@ ID    Failing case                        Severity  Fix, or reason for none     
 ====  ==================================  ========  ================================  ==============================
 G1    The plan closed only the wakeup     serious   The grade's first run times       run r25 (the class table of
       loop and the flush input. Every               release 1.1's database at 800 ps  release 1.1's database and of
-      internal path loses the full 47               and lists every failing class.    a first layout), run r27
-      ps, so any path with 21.6 to 47 ps            The threshold plan's cone starts  (every class's worst slack
-      of slack at 847 ps fails: the                 at every failing register class,  after), the grade's sign-off
-      ready table's set path, outside               the ready table's set path and    (slack in both modes at SS and
-      the SLVT cone, comes to about 810             the flush compare included, and   FF)
+      internal path loses the full 47               and lists every failing class.    a first layout), runs r27 and
+      ps, so any path with 21.6 to 47 ps            The threshold plan's cone starts  r32 (every class's worst slack
+      of slack at 847 ps fails: the                 at every failing register class,  after), the sign-off runs r30
+      ready table's set path, outside               the ready table's set path and    and r33 (slack in both modes
+      the SLVT cone, comes to about 810             the flush compare included, and   at SS and FF)
       ps in LVT. Release 1.0's database             setup repair may swap flavours
       timed at 800 ps fails on 186                  on any failing path. Closure
       endpoints in six classes.                     went class by class from the
                                                     table.
 G2    Shared scripts could change while   serious   Releases 1.0's and 1.1's          the lock check in CI, ``make
       only the DEFs of releases 1.0 and             sources, patches and              release-rebuild-check`` after
-      1.1 were compared. A view step                configurations are locked, and    each shared change (run r26)
-      extended for the grade could                  the grade adds its own files and
-      change their Liberty and SDC while            builds in a copy of its own. The
-      their DEFs stay.                              flow's one change gives options
-                                                    that stay unset for the
-                                                    releases. The rebuild check
-                                                    rebuilds both releases from a
-                                                    clean clone and compares 26
-                                                    files.
+      1.1 were compared. A view step                configurations are locked, and    each shared change (run r26,
+      extended for the grade could                  the grade adds its own files and  four times)
+      change their Liberty and SDC while            builds in a copy of its own.
+      their DEFs stay.                              Each change of a shared flow or
+                                                    check script adds an option that
+                                                    stays unset for the releases.
+                                                    The rebuild check rebuilds both
+                                                    releases from a clean clone and
+                                                    compares 26 files.
 G3    If the grade's layout left CI, a    serious   CI runs the grade's layout        CI's log (the steps named
       new synthesis that renames the                through routing with the flow     ``grade_*``), the sign-off's
       throttle's capture registers would            gates, the early sign-off, the    sdc and exceptions checks on
