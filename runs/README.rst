@@ -84,4 +84,5 @@ r29     8f0bdf2      ECO           +31.8     0.0        +11.0     0         0   
 r30     8f0bdf2      sign-off      +35.7     0.0        +11.2     0         0      13,597
 r31     691e357      ECO           +16.0     0.0        +11.3     0         0      n/a
 r32     70af42c      ECO           +16.5     0.0        +11.3     0         0      13,693
+r33     0bc41ac      sign-off      +26.8     0.0        +9.2      0         0      n/a
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
