@@ -20,19 +20,19 @@ phlox_iq_1g25,bench_cycles,1693
 phlox_iq_1g25,bench_uops_per_cycle,6
 phlox_iq_1g25,bench_virus_end_ns,185
 phlox_iq_1g25,bench_virus_start_ns,131
-phlox_iq_1g25,cell_area_um2,13596.8
+phlox_iq_1g25,cell_area_um2,13571.7
 phlox_iq_1g25,core_area_um2,24748.1
 phlox_iq_1g25,die_area_um2,25474.8
 phlox_iq_1g25,excepted_endpoints,2649
 phlox_iq_1g25,exceptions,21
-phlox_iq_1g25,hold_slack_ns,0.011222
+phlox_iq_1g25,hold_slack_ns,0.009202
 phlox_iq_1g25,max_delays_ns,5.8
 phlox_iq_1g25,period_ns,0.8
-phlox_iq_1g25,power_mw,152.504
-phlox_iq_1g25,setup_slack_ns,0.035737
+phlox_iq_1g25,power_mw,152.621
+phlox_iq_1g25,setup_slack_ns,0.026765
 phlox_iq_1g25,synth_cells,80480
 phlox_iq_1g25,timed_endpoints,51722
-phlox_iq_1g25,wire_length_um,821618
+phlox_iq_1g25,wire_length_um,835713
 phlox_iq_throttle,bench_cycles,1687
 phlox_iq_throttle,bench_uops_per_cycle,6
 phlox_iq_throttle,bench_virus_end_ns,190
