@@ -34,8 +34,9 @@ input without its buffer) and was stopped; its row has no figures. Run r29
 is the mended layout. Run r30 is ``make grade-signoff`` with ``--record``
 from a clean checkout, on r29's layout, whose pins proved to differ from
 release 1.0's. Runs r31 and r32 gave the grade release 1.0's pins and
-trimmed its earliest clock leaves; r32's is release 1.2's layout, and run
-r33 the partial sign-off on it.
+trimmed its earliest clock leaves; r32's is release 1.2's layout, run
+r33 the partial sign-off on it, and run r34 its whole sign-off with
+``--record``, which wrote the grade's rows of ``runs/signoff.csv`` anew.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
@@ -85,4 +86,5 @@ r30     8f0bdf2      sign-off      +35.7     0.0        +11.2     0         0   
 r31     691e357      ECO           +16.0     0.0        +11.3     0         0      n/a
 r32     70af42c      ECO           +16.5     0.0        +11.3     0         0      13,693
 r33     0bc41ac      sign-off      +26.8     0.0        +9.2      0         0      n/a
+r34     722319c      sign-off      +26.8     0.0        +9.2      0         0      13,572
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
