@@ -258,9 +258,9 @@ G1    The plan closed only the wakeup     serious   The grade's first run times 
       loop and the flush input. Every               release 1.1's database at 800 ps  release 1.1's database and of
       internal path loses the full 47               and lists every failing class.    a first layout), runs r27 and
       ps, so any path with 21.6 to 47 ps            The threshold plan's cone starts  r32 (every class's worst slack
-      of slack at 847 ps fails: the                 at every failing register class,  after), the sign-off runs r30
-      ready table's set path, outside               the ready table's set path and    and r33 (slack in both modes
-      the SLVT cone, comes to about 810             the flush compare included, and   at SS and FF)
+      of slack at 847 ps fails: the                 at every failing register class,  after), the sign-off runs r30,
+      ready table's set path, outside               the ready table's set path and    r33 and r34 (slack in both
+      the SLVT cone, comes to about 810             the flush compare included, and   modes at SS, TT and FF)
       ps in LVT. Release 1.0's database             setup repair may swap flavours
       timed at 800 ps fails on 186                  on any failing path. Closure
       endpoints in six classes.                     went class by class from the
@@ -298,7 +298,7 @@ G5    The write windows of ``PORT_EN``    lesser    The interface and the releas
       and ``LIMIT`` are stated in core              note restate the windows at 800   the grade's sign-off (runs r25
       cycles at a 10 ns to 847 ps ratio,            ps: *w*\ :sub:`s` is *w* + 12 or  and r28), the interface's
       which is 12.5 at 800 ps.                      *w* + 13, and a ``LIMIT`` write   crossings section, the release
-                                                    governs from *w* + 17 to *w* +    1.2 note
+                                                    governs from *w* + 17 to *w* +    1.2 note; the bench in run r34
                                                     19.
 ====  ==================================  ========  ================================  ==============================
 

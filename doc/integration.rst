@@ -343,9 +343,9 @@ scan                        16 chains of 751 and 752 flops; the 114
                             ``pclk`` flops lead chain 0, ahead of its lockup
                             latch (chain 10 at release 1.1); the chain
                             order is new
-power and drop              152.5 mW in the power-virus window (145.1 at
-                            release 1.1); drop 1.81% VDD, 2.19% VSS; both
-                            measured on run r29's layout (run r30)
+power and drop              152.6 mW in the power-virus window (145.1 at
+                            release 1.1); drop 1.84% VDD, 2.19% VSS; both
+                            measured on release 1.2's layout (run r34)
 ==========================  ==================================================
 
 The port budgets of the grade, counted from the mean clock arrival at the
@@ -365,36 +365,40 @@ APB, both         5 ns        5 ns        4,975 ps
 
 The port timing of release 1.2's SS model is given below, computed as in
 section 4 but at 800 ps and the grade's budgets (``make
-grade-port-timing``, from the views of run r29's layout). The mean clock
-arrival at the registers in the model's session is 313.6 ps for ``clk``
-and 71.4 ps for ``pclk``.
+grade-port-timing``, from the views of release 1.2's layout, run r32's).
+The mean clock arrival at the registers in the model's session is 312.1 ps
+for ``clk`` and 88.6 ps for ``pclk``.
 
 ================  ==========  ============================  ===========  ==========
 Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
 ================  ==========  ============================  ===========  ==========
-dispatch, input   322         setup 64.5, disp_pred_last    396.9        +74.9
-                              [5]
-load tags, input  440         setup -111.7, ld_tag[6]       573.1        +133.1
-flush, input      402         setup -18.8, flush_rob[0]     480.2        +78.2
-credits, output   322         616.7, credit_count[21]       441.1        +119.1
-issue, output     359         628.3, iss_rob[61]            428.9        +69.9
-training, output  402         564.4, train_valid[6]         496.0        +94.0
-APB, input        5,000       setup 806.4, apb_paddr[9]     9,097.2      +4,097.2
-APB, output       5,000       298.5, apb_prdata[16]         9,733.0      +4,733.0
+dispatch, input   322         setup 62.5, disp_pred_last    400.4        +78.4
+                              [4]
+load tags, input  440         setup -128.8, ld_tag[9]       591.7        +151.7
+flush, input      402         setup -15.6, flush_rob[0]     478.5        +76.5
+credits, output   322         616.3, credit_count[16]       440.0        +118.0
+issue, output     359         625.7, iss_dst_valid[0]       430.1        +71.1
+training, output  402         569.1, train_rob[57]          489.5        +87.5
+APB, input        5,000       setup 850.1, apb_paddr[9]     9,036.3      +4,036.3
+APB, output       5,000       302.2, apb_prdata[27]         9,746.3      +4,746.3
 ================  ==========  ============================  ===========  ==========
 
-Every port group keeps a margin of 69.9 ps or more in the model, which,
+Every port group keeps a margin of 71.1 ps or more in the model, which,
 like release 1.1's, carries no OCV derate. Hold against a minimum input
-delay of 0 is +27.2 ps on dispatch (``disp_payload[89]``), +54.9 ps on flush
-(``flush_valid``), +67.6 ps on the load tags (``ld_tag[7]``) and +42.2 ps on
-the APB inputs (``apb_pwdata[4]``). ``clk`` reaches every register and SRAM
-clock pin 328.4 to 347.7 ps after its pin at SS, skew 19.4 ps (release 1.1:
-332.1 to 351.0 ps), and ``pclk`` its 115 registers 100.7 to 106.6 ps after
-its pin.
+delay of 0, with 8 ps of uncertainty, is +6.8 ps on dispatch
+(``disp_payload[72]``), +43.0 ps on flush (``flush_valid``), +59.0 ps on the
+load tags (``ld_tag[15]``) and +33.4 ps on the APB inputs
+(``apb_pwdata[7]``). The dispatch inputs' hold margin is thin: the top
+should give them a minimum input delay of 0 or more, and no negative one,
+in its own timing (the sign-off's hold at FF inside the block is +9.2 ps on
+the same pin, run r34). ``clk`` reaches every register and SRAM clock pin
+323.1 to 355.9 ps after its pin at SS, skew 32.8 ps (release 1.1: 332.1 to
+351.0 ps), and ``pclk`` its 115 registers 114.0 to 126.1 ps after its pin
+(the project's clock window check, run r32).
 
-Release 1.2 is not signed off (README, section 6): its layout's whole
-sign-off run is still to be run. The views above come from that layout (run
-r32), whose project checks all pass and whose LEF equals release 1.0's. The
+Release 1.2's layout (run r32), whose views these are, passed its whole
+sign-off (run r34), and its LEF equals release 1.0's; the README (section
+6) gives the release run from a clean checkout. The
 throttle of release 1.1 is the chip's means of keeping issue below the
 power-virus level at the faster clock. Everything that this section does
 not name is as in release 1.1: the register map, the reset rules, the scan

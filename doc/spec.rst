@@ -1362,10 +1362,10 @@ Power, drop and what the drop-in fixes
 Dynamic power follows the clock. The plan expected the power-virus power
 to rise from release 1.1's 145.1 mW to about 153 mW, and the static drop
 on VSS, the worse rail, from 2.07% to about 2.2%, inside 2.4%, so release
-1.0's grid stays. The sign-off run r30 measured 152.5 mW in the power-virus
-window (the 16 SRAMs 96.9 mW, the clock network 7.6 mW, leakage 2.3 mW)
-and a static drop of 1.81% on VDD and 2.19% on VSS, with release 1.0's
-grid and bump array, on run r29's layout. The SRAMs count 96.9 mW against
+1.0's grid stays. The sign-off run r34 measured 152.6 mW in the power-virus
+window on release 1.2's layout (the 16 SRAMs 96.9 mW, the clock network
+7.6 mW, leakage 2.3 mW) and a static drop of 1.84% on VDD and 2.19% on VSS,
+with release 1.0's grid and bump array. The SRAMs count 96.9 mW against
 the 20.3 mW that the grade requires. Release 1.1's throttle is the chip's
 means of capping the power below the virus level.
 
@@ -1383,26 +1383,27 @@ Sign-off
 The grade's configuration, ``signoff/phlox_iq_1g25.toml``, includes the
 grade's locked limits and release 1.0's bump model, names the grade's copy
 of the design and constraints, and lists the crossings of release 1.1 with
-their reasons. The grade's figures from its sign-off run (run r30), beside
-release 1.1's (run r23):
+their reasons. The grade's figures from the whole sign-off run of release
+1.2's layout (run r34, the layout of run r32), beside release 1.1's (run
+r23):
 
 ==============================  ===============  ===============
-Figure                          release 1.1      r30 (layout of
-                                                 r29)
+Figure                          release 1.1      release 1.2
 ==============================  ===============  ===============
 clock period                    847 ps           800 ps
 cells after synthesis           80,456           80,480
-setup, functional mode, SS      +23.8 ps         +35.7 ps
-hold, FF                        +9.7 ps          +11.2 ps
-power-virus power               145.1 mW         152.5 mW
-static drop, VDD and VSS        1.72%, 2.07%     1.81%, 2.19%
-cell area                       13,569 um2       13,597 um2
-SLVT share                      25.8%            18.2%
+setup, functional mode, SS      +23.8 ps         +26.8 ps
+hold, FF                        +9.7 ps          +9.2 ps
+power-virus power               145.1 mW         152.6 mW
+static drop, VDD and VSS        1.72%, 2.07%     1.84%, 2.19%
+clock skew                      19.7 ps          24.6 ps
+cell area                       13,569 um2       13,572 um2
+SLVT share                      25.8%            16.1%
 ==============================  ===============  ===============
 
-Run r30 signed off run r29's layout, whose floorplan had placed the pins
-anew, so its LEF differs from release 1.0's in 2,007 of 2,080 pins and it is
-no drop-in. Release 1.2's layout is run r32's, with release 1.0's pins and
-the clock trim, whose project checks all pass and whose LEF equals release
-1.0's; it had a partial sign-off run (run r33) and no whole one, so release
-1.2 is not signed off, and ``signoff/pending`` says so.
+The SLVT share is the project's own check (run r32). An earlier whole
+sign-off (run r30) passed on run r29's layout, whose floorplan had placed
+the pins anew, so its LEF differed from release 1.0's in 2,007 of 2,080
+pins and it was no drop-in; run r34's rows replace its figures in
+``runs/signoff.csv``. The README (section 6) gives the release run from a
+clean checkout and what it passed.

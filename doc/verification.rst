@@ -285,7 +285,8 @@ hold at that ratio too, which the interface restates at 800 ps (section
 
 The first function check of the grade was the locked bench at 800 ps alone
 (run r25): every run BENCH PASS, 6.0 micro-ops a cycle. The results of the
-grade's sign-off run from a clean checkout (run r30) are given below.
+whole sign-off run of release 1.2's layout (run r34) are given below; the
+earlier run r30, on run r29's layout, gave the same.
 
 ===========================  ========================================================
 check                        result
@@ -299,15 +300,14 @@ mutants                      passed: 29 of 30 caught over all modules and 19 of 
                              known two (the divide tag bit, the SRAM read enable
                              stuck at 1 outside BIST)
 gatesim                      24 of 24 items passed, on the synthesized and the final
-                             netlist of run r29's layout
+                             netlist of release 1.2's layout (run r32)
 workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 131,
                              ``virus_end_ns`` 185
 ===========================  ========================================================
 
 The function checks of CI (lock, design, bench, coverage and mutants of the
-grade's configuration) gave the same results in a clean clone of commit
-8f0bdf2. Gate-level runs of release 1.2's own layout (run r32) were part of
-run r33's second half, given in its record.
+grade's configuration) gave the same results in clean clones of commits
+8f0bdf2 and 6bcec7e.
 
 The project's ``tb/pending`` lists no bench item. No RTL was changed for
 the grade, so every mutant is one of release 1.1's.
@@ -316,8 +316,8 @@ Known weaknesses of the grade's verification are these, besides release
 1.1's.
 
 - The sign-off's ``rtl`` check judged 40 of its 38,953 compare points, the
-  credit counters, by 20,000 random cycles rather than by proof (run r28),
-  after high-effort repair rebuilt their cones. The project's equivalence
+  credit counters, by 20,000 random cycles rather than by proof (runs r28
+  and r34), after high-effort repair rebuilt their cones. The project's equivalence
   proved the grade's synthesized netlist equal to the RTL and its final
   netlist equal to the synthesized one, so the layout is proved by the
   chain of the two.
