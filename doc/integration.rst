@@ -397,8 +397,8 @@ the same pin, run r34). ``clk`` reaches every register and SRAM clock pin
 (the project's clock window check, run r32).
 
 Release 1.2's layout (run r32), whose views these are, passed its whole
-sign-off (run r34), and its LEF equals release 1.0's; the README (section
-6) gives the release run from a clean checkout. The
+sign-off (run r34) and the release run from a clean checkout (run r35),
+and its LEF equals release 1.0's: release 1.2 is signed off. The
 throttle of release 1.1 is the chip's means of keeping issue below the
 power-virus level at the faster clock. Everything that this section does
 not name is as in release 1.1: the register map, the reset rules, the scan

@@ -1405,5 +1405,6 @@ The SLVT share is the project's own check (run r32). An earlier whole
 sign-off (run r30) passed on run r29's layout, whose floorplan had placed
 the pins anew, so its LEF differed from release 1.0's in 2,007 of 2,080
 pins and it was no drop-in; run r34's rows replace its figures in
-``runs/signoff.csv``. The README (section 6) gives the release run from a
-clean checkout and what it passed.
+``runs/signoff.csv``. The release run from a clean checkout (run r35)
+passed with ``--release``, 29 checks and the record 19 of 19, so release
+1.2 is signed off (README, section 6).

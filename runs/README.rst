@@ -37,6 +37,7 @@ release 1.0's. Runs r31 and r32 gave the grade release 1.0's pins and
 trimmed its earliest clock leaves; r32's is release 1.2's layout, run
 r33 the partial sign-off on it, and run r34 its whole sign-off with
 ``--record``, which wrote the grade's rows of ``runs/signoff.csv`` anew.
+Run r35 is the grade's release run from a clean checkout.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
@@ -87,4 +88,5 @@ r31     691e357      ECO           +16.0     0.0        +11.3     0         0   
 r32     70af42c      ECO           +16.5     0.0        +11.3     0         0      13,693
 r33     0bc41ac      sign-off      +26.8     0.0        +9.2      0         0      n/a
 r34     722319c      sign-off      +26.8     0.0        +9.2      0         0      13,572
+r35     6595170      release       +26.8     0.0        +9.2      0         0      13,572
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
