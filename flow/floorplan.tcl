@@ -117,6 +117,19 @@ place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [on_track $pin_l
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.096
 
+# The location, in DBU, whose pin of the given extent along the edge is
+# centred on the nearest track of the layer in that direction.
+proc pin_track {layer axis location low high} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set centre [expr {$location + ($low + $high) / 2.0}]
+    set best {}
+    foreach track $tracks {
+        if {$best eq "" || abs($track - $centre) < abs($best - $centre)} { set best $track }
+    }
+    return [expr {$best - ($low + $high) / 2}]
+}
+
 # A later grade that must fit release 1.0's slot names release 1.0's
 # floorplan DEF as pin_template in its settings. Every pin then takes the
 # layer, shape and status that it has there, so that the pins, their order
@@ -129,6 +142,21 @@ if {[info exists pin_template]} {
         error "pin template: no PINS section in $pin_template"
     }
     set tech  [[ord::get_db] getTech]
+    # A part with an outline of its own sets pin_template_scale to 1: every
+    # pin then keeps its edge, layer and order, and its place along the edge
+    # is scaled from the template's die to this one and moved to the nearest
+    # track. Without it (release 1.2) every pin stays where the template has
+    # it.
+    set scale [expr {[info exists pin_template_scale] && $pin_template_scale}]
+    if {$scale} {
+        if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> tx0 ty0 tx1 ty1]} {
+            error "pin template: no DIEAREA in $pin_template"
+        }
+        set die   [$block getDieArea]
+        set scale_x [expr {double([$die xMax] - [$die xMin]) / ($tx1 - $tx0)}]
+        set scale_y [expr {double([$die yMax] - [$die yMin]) / ($ty1 - $ty0)}]
+        set taken {}
+    }
     set moved 0
     foreach {- name layer x1 y1 x2 y2 status x y orient} [regexp -all -inline \
             {\- (\S+) \+ NET [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} $pins] {
@@ -138,6 +166,31 @@ if {[info exists pin_template]} {
         set bpins [$bterm getBPins]
         if {[llength $bpins] != 1} { error "pin template: $name has [llength $bpins] pins" }
         set bpin [lindex $bpins 0]
+        if {$scale} {
+            set dbl [$tech findLayer $layer]
+            set cx [expr {$x + ($x1 + $x2) / 2}]
+            set cy [expr {$y + ($y1 + $y2) / 2}]
+            # The edge is the nearest side of the template's die.
+            set sides [list west [expr {$cx - $tx0}] east [expr {$tx1 - $cx}] \
+                            south [expr {$cy - $ty0}] north [expr {$ty1 - $cy}]]
+            set edge west
+            foreach {side distance} $sides {
+                if {$distance < [dict get $sides $edge]} { set edge $side }
+            }
+            switch $edge {
+                west  { set nx $x; set ny [pin_track $dbl y [expr {$y * $scale_y}] $y1 $y2] }
+                east  { set nx [expr {[$die xMax] - ($tx1 - $x)}]; set ny [pin_track $dbl y [expr {$y * $scale_y}] $y1 $y2] }
+                south { set ny $y; set nx [pin_track $dbl x [expr {$x * $scale_x}] $x1 $x2] }
+                north { set ny [expr {[$die yMax] - ($ty1 - $y)}]; set nx [pin_track $dbl x [expr {$x * $scale_x}] $x1 $x2] }
+            }
+            set key "$layer $nx $ny"
+            if {[dict exists $taken $key]} {
+                error "pin template: $name and [dict get $taken $key] scale to one place on $layer"
+            }
+            dict set taken $key $name
+            set x $nx
+            set y $ny
+        }
         foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
         odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
             [expr {$x + $x2}] [expr {$y + $y2}]
@@ -149,7 +202,7 @@ if {[info exists pin_template]} {
     if {$moved != $listed || $moved != $ports} {
         error "pin template: $moved pins read of $listed listed, against $ports ports"
     }
-    puts "pin template: $moved pins as in $pin_template"
+    puts "pin template: $moved pins as in $pin_template[expr {$scale ? [format {, scaled %.4f by %.4f} $scale_x $scale_y] : {}}]"
 }
 
 # =============================================================================

@@ -23,6 +23,9 @@ THROTTLE_HANDOFF     ?= build/handoff
 THROTTLE_REFERENCE   ?= build/handoff_1.0/phlox_iq.lef
 THROTTLE_BREAK       ?= 0
 RELEASE_FLOW         ?= build/flow
+# The floorplan settings that the layout was made with; a part with an
+# outline of its own names its copy's.
+THROTTLE_SETTINGS    ?= flow/settings/floorplan.tcl
 
 # New registers by instance pattern, clock and count: 3 limit bits and the
 # stable bit on pclk, the synchroniser, capture, phase and throttle bits on clk
@@ -69,7 +72,7 @@ throttle_log = mkdir -p $(THROTTLE_OUT); start=$$(date +%s); \
 # =============================================================================
 throttle-check-floorplan:
 	@$(call throttle_log,floorplan,tclsh tests/floorplan_check/floorplan_check.tcl -def $(THROTTLE_DEF) \
-		-chains $(THROTTLE_FLOORPLAN_CHAINS) -settings flow/settings/floorplan.tcl -stage routed)
+		-chains $(THROTTLE_FLOORPLAN_CHAINS) -settings $(THROTTLE_SETTINGS) -stage routed)
 
 # =============================================================================
 # Clock window at SS, with the new registers among the sinks
@@ -86,7 +89,7 @@ throttle-check-slvt:
 
 throttle-check-util:
 	@$(call throttle_log,util,tclsh tests/utilization/utilization.tcl -def $(THROTTLE_UTIL_DEF) \
-		-work $(THROTTLE_OUT)/utilization)
+		-settings $(THROTTLE_SETTINGS) -work $(THROTTLE_OUT)/utilization)
 
 # =============================================================================
 # Shift through every chain of the final layout netlist

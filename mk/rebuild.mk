@@ -1,13 +1,14 @@
 # -----------------------------------------------------------------------------
-# rebuild.mk  Releases 1.0 and 1.1 rebuilt from a clean checkout and compared
+# rebuild.mk  Releases 1.0 to 1.2 rebuilt from a clean checkout and compared
 # -----------------------------------------------------------------------------
-# Run after each commit that changes a script that releases 1.0 and 1.1 share
-# with a later grade. A clone of the checkout's last commit, under
-# build/rebuild, builds release 1.0's final layout, release 1.1's ECO and both
-# releases' hand-off views from its committed files alone; their hashes must
-# equal runs/release_views.sha256, which view_hashes.py wrote from the builds
-# of the two signed-off releases. REBUILD_BREAK=1 compares against a reference
-# with one hash changed, and the check must then fail.
+# Run after each commit that changes a script, make file or other path that
+# releases 1.0 to 1.2 share with a later part (every file under mk/ and eco/
+# among them). A clone of the checkout's last commit, under build/rebuild,
+# builds release 1.0's final layout, release 1.1's ECO, release 1.2's layout
+# and the three releases' hand-off views from its committed files alone;
+# their hashes must equal runs/release_views.sha256, which view_hashes.py
+# wrote from the builds of the signed-off releases. REBUILD_BREAK=1 compares
+# against a reference with one hash changed, and the check must then fail.
 
 REBUILD_DIR    = build/rebuild
 REBUILD_CLONE  = $(REBUILD_DIR)/clone
@@ -16,7 +17,8 @@ REBUILD_BREAK ?= 0
 REBUILD_VIEWS  = phlox_iq.gds phlox_iq.lef phlox_iq.v func.sdc shift.sdc scan_chains.txt \
 	$(foreach corner,slow typical fast,phlox_iq.$(corner).lib phlox_iq.$(corner).spef)
 REBUILD_FILES  = flow/final/phlox_iq.def throttle/flow/final/phlox_iq.def \
-	$(addprefix handoff_1.0/,$(REBUILD_VIEWS)) $(addprefix handoff/,$(REBUILD_VIEWS))
+	$(addprefix handoff_1.0/,$(REBUILD_VIEWS)) $(addprefix handoff/,$(REBUILD_VIEWS)) \
+	grade_1g25/flow/final/phlox_iq.def $(addprefix grade_1g25/handoff_1.0/,$(REBUILD_VIEWS))
 
 .PHONY: release-rebuild-check release-rebuild-compare release-hashes
 
@@ -29,10 +31,11 @@ release-rebuild-check:
 	mkdir -p $(REBUILD_DIR)
 	git clone -q . $(REBUILD_CLONE)
 	git -C $(REBUILD_CLONE) log --oneline -1 | tee $(REBUILD_DIR)/commit.txt
-	$(MAKE) --no-print-directory -C $(REBUILD_CLONE) final throttle-final > $(REBUILD_DIR)/layout.log 2>&1 \
+	$(MAKE) --no-print-directory -C $(REBUILD_CLONE) final throttle-final grade-final > $(REBUILD_DIR)/layout.log 2>&1 \
 		|| { tail -30 $(REBUILD_DIR)/layout.log; exit 1; }
 	$(MAKE) --no-print-directory -C $(REBUILD_CLONE) handoff HANDOFF_RELEASE=1.0 > $(REBUILD_DIR)/views.log 2>&1 \
 		&& $(MAKE) --no-print-directory -C $(REBUILD_CLONE) handoff >> $(REBUILD_DIR)/views.log 2>&1 \
+		&& $(MAKE) --no-print-directory -C $(REBUILD_CLONE) grade-handoff >> $(REBUILD_DIR)/views.log 2>&1 \
 		|| { tail -30 $(REBUILD_DIR)/views.log; exit 1; }
 	python3 scripts/view_hashes.py --root $(REBUILD_CLONE)/build $(REBUILD_FILES) > $(REBUILD_DIR)/hashes.sha256
 	@$(MAKE) --no-print-directory release-rebuild-compare
