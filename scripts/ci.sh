@@ -55,6 +55,11 @@ grade_signoff_step() {
     signoff_step "$@"
 }
 
+e24_signoff_step() {
+    local SIGNOFF_CONFIG=signoff/phlox_iq_e24.toml
+    signoff_step "$@"
+}
+
 started=()
 background() {
     local name=$1
@@ -78,34 +83,40 @@ collect() {
 }
 
 # =============================================================================
-# Function: lock, design, bench, coverage, mutants of releases 1.0, 1.1, 1.2
+# Function: lock, design, bench, coverage, mutants of all four configurations
 # =============================================================================
 step eco_source   make throttle-src
 step grade_source make grade-src
+step e24_source   make e24-src
 background function       signoff_step build/ci/signoff_function -j 4 --only lock,design,bench,coverage,mutants
 background eco_function   eco_signoff_step build/ci/signoff_eco_function -j 4 --only lock,design,bench,coverage,mutants
 background grade_function grade_signoff_step build/ci/signoff_grade_function -j 4 --only lock,design,bench,coverage,mutants
+background e24_function   e24_signoff_step build/ci/signoff_e24_function -j 4 --only lock,design,bench,coverage,mutants
 
 # =============================================================================
-# Release 1.2: the 1.25 GHz grade's layout at full size through routing
+# Release 1.3: the 24-entry derivative's layout at full size through routing
 # =============================================================================
-# The grade is the layout whose inputs change. Release 1.0's flow and
-# release 1.1's ECO stage are left to make signoff, make throttle-signoff and
-# make release-rebuild-check, since their sources are locked and the three
-# layouts together do not fit in CI's 30 minutes.
-step grade_flow     make -j1 grade-route
-step grade_gate     tclsh scripts/flow_gate.tcl build/grade_1g25/flow/eco signoff/pending
-step grade_shift    tclsh scripts/flow_gate.tcl build/grade_1g25/flow/eco_shift signoff/pending
-step grade_early    grade_signoff_step build/ci/signoff_grade_early --early build/grade_1g25/flow/place/phlox_iq.def
-step grade_scan     tclsh tests/floorplan_check/floorplan_check.tcl \
-                        -def build/grade_1g25/flow/place/phlox_iq.def \
-                        -chains build/grade_1g25/flow/stitch/scan_chains.txt \
-                        -settings build/grade_1g25/src/tree/flow/settings/floorplan.tcl
+# The derivative is the layout whose inputs change. Release 1.0's flow,
+# release 1.1's ECO stage and release 1.2's flow are left to make signoff,
+# make throttle-signoff, make grade-signoff and make release-rebuild-check,
+# since their sources are locked and the layouts together do not fit in CI's
+# 30 minutes. The entry check fails unless synthesis took 24 entries a queue.
+step e24_flow       make -j1 e24-route
+step e24_entries    make e24-check-entries
+step e24_gate       tclsh scripts/flow_gate.tcl build/e24/flow/eco signoff/pending
+step e24_shift      tclsh scripts/flow_gate.tcl build/e24/flow/eco_shift signoff/pending
+step e24_bumps      make e24-check-bumps E24_BUMP_DEF=build/e24/flow/eco_shift/phlox_iq.def
+step e24_early      e24_signoff_step build/ci/signoff_e24_early --early build/e24/flow/place/phlox_iq.def
+step e24_scan       tclsh tests/floorplan_check/floorplan_check.tcl \
+                        -def build/e24/flow/place/phlox_iq.def \
+                        -chains build/e24/flow/stitch/scan_chains.txt \
+                        -settings build/e24/src/tree/flow/settings/floorplan.tcl
 
 # =============================================================================
-# Equivalence of the grade's last netlists with release 1.1's patched RTL
+# Equivalence of the derivative's last netlists with release 1.1's patched
+# RTL, both at 24 entries
 # =============================================================================
-step grade_equiv    make grade-equiv-route
+step e24_equiv      make e24-equiv-route
 
 collect
 echo "$passed passed, $failed failed"
