@@ -211,3 +211,17 @@ e24-signoff:
 	$(MAKE) --no-print-directory e24-port-timing > $(E24_DIR)/port_timing.txt || status=1; \
 	$(MAKE) -k e24-checks || status=1; \
 	exit $$status
+
+# =============================================================================
+# Grid analysis
+# =============================================================================
+# The project's grid analysis in the copy, on the derivative's final layout
+# with the instance powers of its last whole sign-off run. Besides the
+# centred array it solves the array moved north, south and west, so that the
+# origin is chosen from the drop.
+E24_IR_ORIGINS = IR_ORIGINS='north south west' IR_ORIGIN_north='10.48 30.96' IR_ORIGIN_south='10.48 10.96' \
+	IR_ORIGIN_west='5.48 20.96'
+
+e24-ir-analysis:
+	$(E24_MAKE) ir-analysis IR_DIR=build/ir_analysis IR_POWER=$(abspath $(E24_SIGNOFF_OUT))/power/instances.tsv \
+		$(E24_IR_ORIGINS)
