@@ -41,6 +41,14 @@ Run r35 is the grade's release run from a clean checkout.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
+Runs r36 on are those of release 1.3, the 24-entry derivative at 847 ps.
+Run r36 is its first synthesis (area of the synthesized cells) with its
+first function check, run r37 its first placement with the loop path, and
+run r38 its first full pass, whose first row gives the flow's slack of the
+shift ECO and whose second gives the whole sign-off of that layout, without
+``--record``. Run r39 laid it out again from a clean checkout in the outline
+fixed from run r38, with the same final DEF.
+
 Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
 routed database. Runs r19 to r21 were the first ECO runs, on
 uncommitted stages, of which only some figures were noted (one record for
@@ -89,4 +97,9 @@ r32     70af42c      ECO           +16.5     0.0        +11.3     0         0   
 r33     0bc41ac      sign-off      +26.8     0.0        +9.2      0         0      n/a
 r34     722319c      sign-off      +26.8     0.0        +9.2      0         0      13,572
 r35     6595170      release       +26.8     0.0        +9.2      0         0      13,572
+r36     f098909      synthesis     n/a       n/a        n/a       n/a       n/a    13,063
+r37     f098909      placement     -0.4      -0.0004    +22.3     n/a       n/a    15,176
+r38     f098909      shift ECO     +39.2     0.0        +11.7     0         0      16,022
+r38     f098909      sign-off      +35.5     0.0        +11.1     0         0      15,894
+r39     5b05a2b      shift ECO     +39.2     0.0        +11.7     0         0      16,022
 ======  ===========  ============  ========  =========  ========  ========  =====  ========

@@ -60,3 +60,41 @@ Commit 0bc41ac changed the floorplan and scan check alone, which writes
 no layout or view, and the check still passes on both releases' layouts
 in the same way (its chain trace only passes more inverter cells).
 
+
+Release 1.2 joins the check
+===========================
+
+Before the 24-entry derivative's first shared change, a clean clone of
+commit 022bf49 (release 1.2's last commit) built all three releases and
+their views. Its release 1.0 and 1.1 files equalled the 26 reference
+hashes, and its release 1.2 final DEF has the MD5 of the signed-off layout
+of run r32 (d55b56dc796a8cb0af926ef1dfa86f31). Commit 11f4c4f then added
+release 1.2's final DEF and its 12 hand-off views from that clone to
+``runs/release_views.sha256`` (39 files) and extended ``make
+release-rebuild-check`` to build release 1.2 (``grade-final`` and
+``grade-handoff``).
+
+The derivative's shared changes and the runs that followed them are listed
+below. Each run was at 4 threads beside the derivative's flow or sign-off,
+and took about 40 minutes.
+
+=======  ==================================================  ====================
+Commit   Shared change                                       Rebuild check
+=======  ==================================================  ====================
+11f4c4f  the floorplan scales template pins to a new         at 5b05a2b, PASS,
+         outline when a part's settings set                  39 files equal
+         ``pin_template_scale`` (none of the releases
+         does); the throttle checks take the floorplan
+         settings file as a variable (default unchanged)
+f098909  ``mk/e24.mk`` added (every variable starts with     at 5b05a2b, PASS,
+         ``E24_``)                                           39 files equal
+5b05a2b  ``scripts/ci.sh``: the derivative's layout in CI    at 5b05a2b, PASS,
+                                                             39 files equal
+06b2bbe  ``mk/e24.mk``: the derivative's grid analysis       at 06b2bbe, PASS,
+                                                             39 files equal
+=======  ==================================================  ====================
+
+.. code-block:: text
+
+   5b05a2b CI: the 24-entry derivative's layout through routing ...
+   release rebuild: PASS, 39 files equal to runs/release_views.sha256

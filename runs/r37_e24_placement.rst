@@ -31,27 +31,21 @@ The plan put the loop at about 750 ps of logic, with about 47 ps of clock
 terms and 14 ps of setup, so about 35 ps to spare. The table gives the path
 by step.
 
-==============================================  ===========  ==========
-Step                                            Cells        At (ps)
-==============================================  ===========  ==========
-clock to output of ``fast_ready``               SDFHx2 SL    72.9
-age-matrix select (fanout 19)                   OR3, OR2x6,  155.4
-                                                INV
-grant                                           AO222, OR4,  299.9
-                                                OR3
-tag multiplexer                                 OA222, AND4, 387.6
-                                                AND3x4
-fast bus, 33 loads on its last buffer           INVx5 x 2,   496.0
-                                                BUFx5
-tag compare                                     XOR2         562.3
-compare reduction                               AO221 x 2,   706.4
-                                                OR5
-ready update                                    AND4, NAND2, 759.3
-                                                AO21
-library setup                                                +28.0
-uncertainty                                                  +25.0
-slack                                                        +34.6
-==============================================  ===========  ==========
+==============================================  ======================  ==========
+Step                                            Cells                   At (ps)
+==============================================  ======================  ==========
+clock to output of ``fast_ready``               SDFHx2, SLVT            72.9
+age-matrix select (fanout 19)                   OR3, OR2x6, INV         155.4
+grant                                           AO222, OR4, OR3         299.9
+tag multiplexer                                 OA222, AND4, AND3x4     387.6
+fast bus, 33 loads on its last buffer           two INVx5, BUFx5        496.0
+tag compare                                     XOR2                    562.3
+compare reduction                               two AO221, OR5          706.4
+ready update                                    AND4, NAND2, AO21       759.3
+library setup                                                           +28.0
+uncertainty                                                             +25.0
+slack                                                                   +34.6
+==============================================  ======================  ==========
 
 The measured slack is within 0.4 ps of the estimate. The first pass went on
 to the clock tree and routing with these settings, and no RTL change for
