@@ -303,4 +303,81 @@ G5    The write windows of ``PORT_EN``    lesser    The interface and the releas
 ====  ==================================  ========  ================================  ==============================
 
 
+Review of the 24-entry derivative (release 1.3)
+================================================
+
+The plan for the 24-entry derivative, release 1.1's function with 24
+entries in each queue at 847 ps in an outline of its own (specification,
+section 19), was reviewed once against the requirements, the plan and
+release 1.0's limits, with the specification, the RTL, the bench and the
+make files open to reading. The review of the plan for release 1.3 found
+three serious cases and two lesser ones. The plan's cell count, placed area
+and outline, loop slack (847 − 750 − 47 − 14 = 36 ps), power-virus power
+(about 154 mW, 5.3 W/mm² against release 1.0's 5.7) and the widths that
+depend on the entry count (the 5-bit credit count and entry index) were
+recomputed and found right.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+H1    The derivative's RTL patch sets     serious   The derivative's make targets     ``make e24-check-entries`` in
+      the top's default ``ENTRIES`` to              pass ``ENTRIES=24`` to synthesis  CI, seen to fail on release
+      24, but the make file stands at               and equivalence. Its entry check  1.0's and release 1.2's
+      ``ENTRIES ?= 20`` and passes it to            fails unless the synthesized      netlists (160 flops), and the
+      synthesis and equivalence. Built              netlist holds 24 entries in each  first synthesis record (run
+      with the released targets, the                queue (192 ``fast_ready``         r36, 93,502 cells and 14,185
+      derivative is synthesized at 20               flops).                           flops against the estimates)
+      entries, equivalence at 20 passes
+      and the gate-level bench accepts
+      20 from ``ID``, so the first full
+      pass fixes an outline near release
+      1.0's, on which a real 24-entry
+      design would stand at about 71%.
+H2    The plan gave each rail a 50 um     serious   Release 1.0's 50 um               the IR item of the
+      bump grid of its own. On a die of             checkerboard, VDD where *i* +     derivative's whole sign-off
+      121 by 242 um that gives 15 VDD               *j* is even, centred on the die,  (run r38, 2.20% on VSS), its
+      and 10 VSS sites against release              8 VDD and 7 VSS sites, with a     maps in ``doc/ir``, the grid
+      1.0's one checkerboard of 8 VDD               strap of its own net under every  analysis's origin comparison
+      and 7 VSS, so the IR check would              pad. The bump model is generated  (``make e24-ir-analysis``) and
+      see 10 VSS feeds instead of 7 and             from the derivative's routed      ``make e24-check-bumps`` in CI
+      report too little drop, where                 DEF.
+      release 1.2 already reads 2.19% on
+      VSS against 2.4%.
+H3    The make file includes every        serious   Every variable of the             ``make release-rebuild-check``
+      ``mk/*.mk`` before                            derivative's make file starts     after each shared commit, in
+      ``ENTRIES ?= 20``, release 1.2's              with ``E24``, and its patches     run r26's record
+      copy takes every ``mk/*.mk``, and             stay in ``e24/``. A commit that
+      releases 1.1 and 1.2 apply every              adds or changes a file under
+      ``eco/*.patch``. A derivative make            ``mk/`` or ``eco/``, or another
+      file that set ``ENTRIES`` to 24,              path that a released build
+      or a derivative patch saved in                collects by wildcard, is a
+      ``eco/``, would change the                    shared change and is followed by
+      released builds silently, and the             the rebuild check of all three
+      rebuild check ran only after                  releases.
+      changes to shared scripts.
+H4    The plan cited a locked-bench       lesser    The result is recorded. The       the derivative's first
+      result at 24 entries that had not             locked bench on release 1.1's     function check (run r36, 12 of
+      been recorded.                                patched RTL with ``ENTRIES`` at   12 runs, 6.0 micro-ops a
+                                                    24, at 847 ps, on a stand-in      cycle, 1,711 cycles in the
+                                                    configuration                     workload run, virus window 141
+                                                    (``--only design,bench``),        to 211 ns)
+                                                    passed 12 of 12 runs with 6.0
+                                                    micro-ops a cycle. The
+                                                    derivative repeats it as its
+                                                    first function check.
+H5    The plan put the rise of the        lesser    The clock window check gates      the clock window check on
+      insertion delay at about 10 ps.               every derivative layout, and      every derivative layout (run
+      Release 1.0's latest pin (350.9               release 1.2's trim of early       r38, 351.6 to 372.1 ps in the
+                                                                                      flow, 353.2 to 374.5 ps
+                                                                                      extracted)
+      ps) holds about 45 ps of port, 100            leaves is available as a setting
+      ps of trunk and 210 ps of tree,               (``E24_CLOCK_TRIM``). The first
+      and 7% more trunk and tree with               full pass needed no trim.
+      17% more sinks put it near 373 ps,
+      7 ps inside 380. Release 1.2
+      showed that the same settings can
+      also put pins under 320 ps.
+====  ==================================  ========  ================================  ==============================
+
+
 The layout runs named in the tables are recorded in runs/.

@@ -392,6 +392,8 @@ Port budgets
 The external delays of every port, counted from the mean clock arrival, are
 the specification's targets and are listed in the *Phlox-IQ Specification*,
 section 15.4; those of the 1.25 GHz grade (release 1.2) in its section 18.1.
+The 24-entry derivative (release 1.3) keeps release 1.0's budgets, listed
+again in its section 19.1.
 
 Throttled ports
 ---------------
@@ -434,10 +436,11 @@ Address         Name              Access  Reset         Contents
 ==============  ================  ======  ============  ===========================================
 
 At release 1.0 address 0x014 is unmapped. At release 1.1 it holds
-``THROTTLE``, and ``ID`` resets to 0x5048_1402. Every other address is
-unmapped, including any with bits 1:0 not zero.
-Writes to ``BIST_STATUS``, ``ID`` and the counters end with an error and have
-no effect, and ``BIST_CTRL`` reads 0.
+``THROTTLE``, and ``ID`` resets to 0x5048_1402. In the 24-entry derivative
+(release 1.3) ``ID`` resets to 0x5048_1802, with ``ENTRIES`` 24 (0x18) and
+``VERSION`` 0x02. Every other address is unmapped, including any with bits
+1:0 not zero. Writes to ``BIST_STATUS``, ``ID`` and the counters end with an
+error and have no effect, and ``BIST_CTRL`` reads 0.
 
 Fields
 ------
@@ -536,6 +539,14 @@ The grade changes nothing else at the ports: every port, width, edge,
 layer, reset rule and cycle count of this document holds. Only the port
 timing changes, with the clock: the budgets are given in the
 specification, section 18.1, and section 3.8 points to them.
+
+The 24-entry derivative (release 1.3) runs at 847 ps, so the windows of the
+first table hold for it. At the ports it differs from release 1.1 in the
+entry count alone. Each queue holds 24 entries and returns 24 credits as
+one count in *r* + 8 after a core reset (section 6.1), which the 5-bit
+``credit_count`` of the queue holds, and ``ID`` reads 24 in bits 15:8.
+Every other latency, window and cycle count of this document holds as at
+release 1.1.
 
 Issue throttle
 --------------

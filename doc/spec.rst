@@ -27,7 +27,9 @@ slave on its own clock holds the port enables, the event counters, the BIST
 control and the error bits. Release 1.1 adds an issue throttle, a limit set
 over APB that keeps a rotating set of ports from granting (section 16).
 Release 1.2 is a 1.25 GHz grade of release 1.1, laid out again at 800 ps
-for the same slot (section 18).
+for the same slot (section 18). Release 1.3 is release 1.1's function with
+24 entries in each queue, laid out anew in an outline of its own
+(section 19).
 
 The block's size parameter and the widths that follow from it are listed
 below.
@@ -1408,3 +1410,466 @@ pins and it was no drop-in; run r34's rows replace its figures in
 ``runs/signoff.csv``. The release run from a clean checkout (run r35)
 passed with ``--release``, 29 checks and the record 19 of 19, so release
 1.2 is signed off (README, section 6).
+
+The 24-entry derivative (release 1.3)
+=====================================
+
+The chip's next core variant has a larger out-of-order window and takes 24
+entries in each queue, the top of the accepted range of 12 to 24. Release
+1.3 is that derivative: release 1.1's function with ``ENTRIES`` at 24,
+clocked at 847 ps, synthesized and laid out anew in an outline of its own.
+It is signed off under its own configuration,
+``signoff/phlox_iq_e24.toml``, which includes the derivative's locked
+limits (``signoff/phlox_iq_e24.limits.toml``) and its own bump model, and
+its rows of the sign-off record stand under ``phlox_iq_e24``.
+
+Only the entry count changes, and every field that depends on it takes the
+count from the parameter. ``ID`` reads 0x5048_1802, with 24 (0x18) in bits
+15:8. ``VERSION`` stays 0x02 because the function is release 1.1's, and the
+entry count alone tells the derivative from releases 1.1 and 1.2. Each queue returns 24 credits as one count after a core reset, which
+its 5-bit ``credit_count`` holds. Every latency and every write window in
+cycles is release 1.1's at 847 ps.
+
+The locked testbench reads the entry count from ``ID`` and accepts 12 to
+24, and the reference model holds up to 24 entries, so the bench runs on the
+derivative unchanged. In the derivative's first function check (run r36,
+the sign-off's design and bench items) the design passed 14 of 14 items and
+the bench 16 of 16. All 12 bench runs passed, with 6.0 micro-ops a cycle,
+1,711 cycles in the workload run and the power-virus window at 141 to
+211 ns. An RTL change for timing beyond the parameter is made only where a
+report shows a path that the layout cannot close, as a further patch that
+equivalence proves equal to release 1.1's RTL elaborated at 24 entries.
+The first full pass needed none.
+
+Targets
+-------
+
+Every target of release 1.0 holds for the derivative. They are listed once
+below.
+
+==========================================  ============================================================
+Target                                      Value
+==========================================  ============================================================
+``clk``                                     847 ps at SS (0.63 V, 100 C) with 25 ps setup and 8 ps hold
+                                            uncertainty and 5% OCV
+hold corners                                SS and FF
+``pclk`` and the shift clocks               10 ns
+input budgets                               ``disp_`` 340 ps, ``ld_`` 465 ps, ``flush_`` 425 ps
+output budgets                              ``credit_`` 340 ps, ``iss_`` 380 ps, ``train_`` 425 ps
+``apb_`` and ``scan_`` (shift) budgets      5 ns in and out
+clock skew                                  at most 60 ps
+register and SRAM clock pins                every pin between 320 and 380 ps at SS
+SLVT cells                                  at most 32% of all cells
+static drop                                 at most 2.4% per rail at the derivative's own power-virus
+                                            power
+16 SRAMs in the power-virus window          at least 19.2 mW
+routing layers                              signals on M1 to M7, M8 and M9 for power alone
+scan                                        16 chains within one flop, the ``pclk`` flops at the head
+                                            of one chain ahead of its lockup latch
+throughput                                  6.0 micro-ops a cycle on operand-ready traffic
+latency                                     an operand-ready micro-op issued at most 6 cycles after
+                                            dispatch
+wakeup and select                           one cycle across all eight queues
+outline                                     2:1, at 62% routed utilization within 2 points
+==========================================  ============================================================
+
+The outline of section 19.4 joins the derivative's locked limits as a goal
+on the die area, as release 1.0's did at its freeze.
+
+Sources and build
+-----------------
+
+Releases 1.0 to 1.2 are signed off and their sources are locked. The
+derivative adds files of its own, listed below, and changes none of theirs.
+
+==========================================  ============================================================
+File                                        Contents
+==========================================  ============================================================
+``e24/01_rtl.patch``                        the top's default ``ENTRIES`` set to 24 and nothing else,
+                                            applied after release 1.1's patches in ``eco/``
+``mk/e24.mk``                               the derivative's make targets, every variable starting with
+                                            ``E24``
+``e24/settings/floorplan.tcl``              the outline, regions and pins
+``e24/settings/pdn.tcl``                    the bump array
+``e24/settings/place.tcl``                  release 1.2's threshold plan and repair settings
+``e24/bumps.toml``                          the bump model, written by ``scripts/bump_sources.tcl`` from
+                                            the routed DEF
+``scripts/entry_check.py``                  the entry count of a synthesized netlist
+``signoff/phlox_iq_e24.toml``               the sign-off configuration
+``signoff/phlox_iq_e24.limits.toml``        the locked limits
+==========================================  ============================================================
+
+make builds the derivative in a copy under ``build/e24``, made from the
+committed sources with release 1.1's patches and the derivative's. Each
+settings file is appended to release 1.0's file of the same name, so its
+values override release 1.0's and the rest stand. The constraints are
+release 1.1's, unchanged. The make file keeps ``ENTRIES ?= 20``, and the
+derivative's targets pass ``ENTRIES=24`` on the copy's command line, from
+where it reaches synthesis and equivalence. The targets are listed below.
+
+==========================================  ============================================================
+Target                                      Work
+==========================================  ============================================================
+``e24-synth``                               synthesis at 24 entries, followed by the entry check
+``e24-place``                               placement
+``e24-route``                               the layout through detailed routing
+``e24-final``                               the final layout and its GDS
+``e24-equiv``                               equivalence of the derivative's netlists with release 1.1's
+                                            patched RTL, both at 24 entries
+``e24-check-entries``                       fails unless the synthesized netlist holds 24 ``fast_ready``
+                                            flops in each queue (192 in all)
+``e24-bumps``                               writes ``e24/bumps.toml`` from the routed DEF
+``e24-check-bumps``                         fails when ``e24/bumps.toml`` differs from the model of the
+                                            current layout
+``e24-handoff``                             the hand-off views
+``e24-checks``                              the project's checks on the derivative's layout, the entry
+                                            check and the bump model check
+``e24-signoff``                             the final layout, equivalence, the whole sign-off run, the
+                                            hand-off views, the port timing table and the project's
+                                            checks
+==========================================  ============================================================
+
+The released builds collect ``mk/*.mk`` and ``eco/*.patch`` by wildcard.
+The derivative's make file therefore sets no variable that a released build
+reads, and its patches stay in ``e24/``. A commit that adds or changes a
+file under ``mk/`` or ``eco/``, or any other path that a released build
+collects by wildcard, is a shared change, and the rebuild check of releases
+1.0 to 1.2 follows it. CI runs the derivative's layout through detailed routing with
+the flow's gates, the entry check, the bump model check, the early
+sign-off, the floorplan and scan check and equivalence, beside the function
+checks of all four configurations. Release 1.2's layout has left CI, and
+its locked sources, its own make target and the rebuild check cover it.
+
+Size
+----
+
+The rule of section 11.1, about 420 cells an entry and 12,800 that do not
+scale, gives about 93,400 cells at 24 entries. The age matrix grows from
+190 to 276 pairs a queue, so about 95,500 cells and 14,100 flops were
+thought likelier. The first synthesis at 847 ps (run r36, 31 s) is compared
+below with both estimates and with release 1.0's RTL at 20 entries,
+synthesized by the same script.
+
+====================  ============  ==========  ==========  ==============
+Figure                Release 1.0   Rule        Age matrix  Release 1.3
+                      (20 entries)  estimate    estimate    (run r36)
+====================  ============  ==========  ==========  ==============
+standard cells        80,829        93,400      95,500      93,502
+logic cells           n/a           n/a         n/a         79,101
+flops                 12,009        n/a         14,100      14,185
+clock gates           184           n/a         n/a         216
+cell area (um²)       11,170.3      n/a         n/a         13,062.7
+SLVT share            n/a           n/a         n/a         15.8%
+====================  ============  ==========  ==========  ==============
+
+The count lands on the rule's estimate and 2% under the age-matrix one, and
+the flops are 85 over it. The 216 clock gates are the 192 entry gates and
+24 that do not scale. Cells grew 15.7% and cell area 16.9% for 20% more
+entries. The count stays well under the locked ceiling of 187,000 cells and
+the sign-off's reach of about 110,000 cells in one level.
+
+The entry check counts the ``fast_ready`` flops of each queue in the
+synthesized netlist. It passes on run r36's netlist, with 24 in each of the
+eight queues (192 flops), and fails on release 1.0's and release 1.2's
+netlists, which hold 20 a queue (160 flops), as a derivative synthesized
+without the count on its command line would.
+
+Outline
+-------
+
+The outline is a 2:1 rectangle at 62% routed utilization, as in release
+1.0. The first full pass took its outline from release 1.0's growth between
+synthesis and the routed design, applied to the derivative's first
+synthesis, as follows.
+
+================================================  ==============
+Item                                              Area (um²)
+================================================  ==============
+cells after synthesis (run r36)                   13,062.7
+release 1.0's growth, 13,550.4 / 11,170.3         × 1.2131
+routed cells                                      15,846.4
+taps and end caps, release 1.0's by rows          132
+16 SRAMs                                          1,634
+placed total                                      17,612
+core at 62%                                       28,407
+================================================  ==============
+
+A die twice as tall as it is wide, with that core inside the 1.08 um
+margin, is 120.8 um wide. Rounded up to whole rows of 0.27 um it is 448
+rows, 120.96 by 241.92 um, with a core of 118.80 by 239.76 um
+(28,483.5 um²).
+
+The outline was then fixed from that pass's routed design (run r38). The
+project's utilization check measured the following.
+
+================================================  ==============
+Item                                              Area (um²)
+================================================  ==============
+routed cells                                      15,894.3
+taps and end caps                                 128.1
+16 SRAMs                                          1,634.3
+total                                             17,656.7
+core for exactly 62%                              28,478.5
+routed utilization on 448 rows                    62.0%
+================================================  ==============
+
+The 2:1 outlines on the placement grid nearest that core are compared
+below.
+
+======  ====================  ==============  ===========
+Rows    Die (um)              Core (um²)      Utilization
+======  ====================  ==============  ===========
+447     120.69 x 241.38       28,354.7        62.3%
+448     120.96 x 241.92       28,483.5        62.0%
+449     121.23 x 242.46       28,612.5        61.7%
+======  ====================  ==============  ===========
+
+The outline therefore stays at 448 rows: 120.96 by 241.92 um, a die of
+29,262.64 um², against release 1.0's 112.86 by 225.72 um. Run r39 laid the
+block out again from a clean checkout of the committed settings, and its
+final DEF equals run r38's.
+
+Floorplan
+---------
+
+The floorplan is release 1.0's, scaled to the outline, with every size
+derived from the outline by query. Coordinates in this section are
+measured from the southwest corner of the die, and the core starts 1.08 um
+inside it. The core's height of 239.76 um holds eight strips of 29.97 um in
+release 1.0's order from south to north, and each queue's SRAM pair is
+centred on its strip. The strips and the macros' places in run r38's layout
+are listed below.
+
+======  ==================  ======  ========  ================
+Strip   y (um)              Queue   Port      Macros (y, um)
+======  ==================  ======  ========  ================
+0       1.08 to 31.05       5       AGU0      7.68 to 24.48
+1       31.05 to 61.02      6       AGU1      37.63 to 54.43
+2       61.02 to 90.99      0       ALU0      67.58 to 84.38
+3       90.99 to 120.96     1       ALU1      97.58 to 114.38
+4       120.96 to 150.93    2       ALU2      127.54 to 144.34
+5       150.93 to 180.90    3       ALU3      157.54 to 174.34
+6       180.90 to 210.87    4       ALU4      187.49 to 204.29
+7       210.87 to 240.84    7       AGU2      217.44 to 234.24
+======  ==================  ======  ========  ================
+
+Each strip is divided from west to east as in release 1.0. The dispatch
+column and the issue channel hold logic that does not grow with the entry
+count and keep their widths. The SRAM column is two macro widths of
+6.08 um, read from the macro's abstract, and the entry array takes the rest
+of the core's 118.80 um.
+
+====================  ================  ==========  ============================================
+Region                x (um)            Width (um)  Contents
+====================  ================  ==========  ============================================
+dispatch column       1.08 to 21.08     20.00       as in release 1.0
+entry array           21.08 to 96.72    75.64       entries, compares, age matrices and select,
+                                                    with the fast bus spine at x = 58.90 um
+SRAM column           96.72 to 108.88   12.16       two macros back to back in each strip
+issue channel         108.88 to 119.88  11.00       as in release 1.0
+====================  ================  ==========  ============================================
+
+The spine stands 57.82 um from the core's west edge, at the centre of the
+entry array, against 53.8 um in release 1.0, whose array is 67.54 um wide.
+
+The 2,078 signal pins keep release 1.0's edges, layers and order. Each
+pin's place along its edge is release 1.0's scaled by the ratio of the dies
+(120.96 / 112.86 = 1.0718) and moved to the nearest track. ``clk`` and
+``rst_n`` stay at the southwest corner, now about 7% farther from the far
+entries. The floorplan settings also derive a span of 44.8 um for the south
+group from the entry array's width, release 1.0's share of 40 um in
+67.54 um, but the scaled places replace the pins of that first placement.
+In run r38's layout the ``ld_``, ``flush_`` and ``train_``
+pins span 42.8 um, centred within 0.1 um under the spine.
+
+Loop at 24 entries
+------------------
+
+Release 1.2's worst loop path took 715.9 ps of logic (section 18.4). At 24
+entries the age-matrix select of each entry ORs over 23 older entries
+instead of 19, about one more gate level or 15 to 20 ps. Each fast bus
+drives 192 comparator sets instead of 160 over a bus about 7% longer, which
+adds 10 to 15 ps. Compare, OR and ready update do not change. The loop was
+therefore estimated at about 750 ps of logic, with about 47 ps of clock
+terms and 14 ps of setup, which leaves about 35 ps at 847 ps with release
+1.2's threshold plan and repair settings.
+
+The first placement (run r37) timed run r36's netlist at SS with scan
+flops, clock gates, 5% OCV, 25 ps of setup uncertainty and ideal clocks.
+Its worst ready-to-ready path runs from ``u_queue4.fast_ready[8]`` to
+``u_queue5.fast_ready[18]``, with the steps below.
+
+==============================================  ======================  ============
+Step                                            Cells                   Arrival (ps)
+==============================================  ======================  ============
+clock to output of ``fast_ready``               ``SDFHx2``, SLVT        72.9
+age-matrix select, fanout 19                    OR3, OR2x6, INV         155.4
+grant                                           AO222, OR4, OR3         299.9
+destination tag multiplexer                     OA222, AND4, AND3x4     387.6
+fast bus, 33 loads on its last buffer           two INVx5, BUFx5        496.0
+tag compare                                     XOR2                    562.3
+compare reduction                               two AO221, OR5          706.4
+ready update                                    AND4, NAND2, AO21       759.3
+==============================================  ======================  ============
+
+The estimate and the measured path compare as follows.
+
+==============================================  ==========  ==========
+Item                                            Estimate    Run r37
+==============================================  ==========  ==========
+logic                                           750         759.3
+setup                                           14          28.0
+clock terms                                     47          25.0
+slack against 847 ps (as timed)                 about 35    +34.6
+==============================================  ==========  ==========
+
+The totals agree within 1.3 ps, but their parts differ. The logic takes 9 ps
+more and the flop's library setup 14 ps more. With ideal clocks the clock
+terms are the setup uncertainty alone, so the difference between launch and
+capture latency that the estimate held is not in this slack. After routing,
+with propagated clocks, the worst setup slack of the whole block is
++39.2 ps (run r38), so the loop meets by at least that.
+
+Clock tree and routing
+----------------------
+
+The clock tree keeps release 1.0's structure. Trunk and tree each grow
+about 7% with the die and the tree carries about 17% more sinks, so the
+latest pin was expected near 373 ps, 7 ps inside the window. The first full
+pass (run r38) measured the clock pins at SS as follows.
+
+==============================================  ==============
+Figure                                          Run r38
+==============================================  ==============
+register clock pins                             14,087
+SRAM clock pins                                 32
+earliest arrival                                351.6 ps
+latest arrival                                  372.1 ps
+mean arrival                                    364.5 ps
+spread                                          20.5 ps
+pins outside 320 to 380 ps                      none
+==============================================  ==============
+
+On the routed and extracted layout the project's clock window check reads
+353.2 to 374.5 ps over 14,103 ``clk`` pins, a spread of 21.4 ps, so the
+latest pin stands 5.5 ps inside the window, about where the plan put it.
+The window sits about 20 ps later than release 1.0's 331.8 to 350.9 ps
+(section 13). Release 1.2's trim of early leaves is available to the
+derivative as a setting (``E24_CLOCK_TRIM`` = 1 in ``e24/settings.mk``) and
+was not needed.
+
+The routed layout of run r38 gives the following in the flow's own timing.
+
+==============================================  ==============
+Figure                                          Run r38
+==============================================  ==============
+setup WNS, functional mode                      +39.2 ps
+hold WNS after routing                          +7.9 ps
+hold WNS after the functional ECO round         +11.0 ps
+hold WNS after the shift ECO round              +11.7 ps
+router DRC markers                              0
+M3 use, dispatch and entry columns              about 88 to 91%
+==============================================  ==============
+
+The one endpoint that failed at placement, ``flush_rob[5]`` to
+``u_south.train_valid[7]`` at -0.4 ps in the flush input class, meets
+after routing.
+
+Bump array
+----------
+
+The bump array is release 1.0's as signed off: one 50 um checkerboard with
+20 um pads, VDD where *i* + *j* is even and VSS where it is odd. It is
+centred on the die, so that the die centre (60.48, 120.96) um is a site.
+The sites then lie at (10.48 + 50\ *i*, 20.96 + 50\ *j*) um from the die
+origin, with *i* = 0 to 2 and *j* = 0 to 4, which gives 8 VDD and 7 VSS
+sites. Every pad lies wholly on the die.
+
+======  ==============  ==============  ==============
+Row     x = 10.48       x = 60.48       x = 110.48
+======  ==============  ==============  ==============
+220.96  VDD             VSS             VDD
+170.96  VSS             VDD             VSS
+120.96  VDD             VSS             VDD
+70.96   VSS             VDD             VSS
+20.96   VDD             VSS             VDD
+======  ==============  ==============  ==============
+
+The grid is release 1.0's (section 14.1). Its straps, SRAM grids and via
+arrays have the pitches of the cells and macros, not of the outline, and
+its core straps keep their phase to the spine. Each bump is modelled as in
+release 1.0 (section 14.2), and the derivative's model, ``e24/bumps.toml``,
+is generated from its own routed DEF. The bump model check fails when the
+committed model differs from the one that the layout gives.
+
+Power and drop
+--------------
+
+Release 1.0's 145 mW holds 53.6 mW outside the SRAMs, and 20% more entries
+were expected to add about 8 to 10 mW, so about 154 mW over a die of
+29,262.64 um², 5.3 W/mm² against release 1.0's 5.7. The lower density alone
+does not bound the drop, because the south SRAM pair sits about 43 um from
+its nearest VSS site, against 38 um in release 1.0. The whole sign-off of
+run r38's layout measured the following in the power-virus window.
+
+==============================================  ================  ==========================
+Figure                                          Target            Run r38
+==============================================  ================  ==========================
+power-virus power                               n/a               150.5 mW
+16 SRAMs                                        at least 19.2 mW  92.0 mW
+static drop, VDD                                at most 2.4%      1.61% (11.3 mV)
+static drop, VSS                                at most 2.4%      2.20% (15.4 mV)
+==============================================  ================  ==========================
+
+The worst points are the south SRAM pair on VSS (``u_queue5``) and an
+SRAM of ``u_queue3`` on VDD. The grid analysis (``make e24-ir-analysis``)
+reproduces the sign-off's drop from its instance powers and compares the
+centred array with the array moved 10 um north, 10 um south and 5 um west.
+The centred array gives the least drop on VSS (2.19%, tied with the west
+shift, against 2.55% and 2.36% north and south) and within 0.01 points of
+the least on VDD, so it stays. The mesh and bump feeds carry 12.7 of the
+15.4 mV on VSS. With each SRAM at the specification's 1.2 mW the drop is
+0.67% on VDD and 0.98% on VSS. The drop maps of run r38 are kept in
+``doc/ir`` (``VDD_e24.png`` and ``VSS_e24.png``, on release 1.0's scale of
+0 to 55 mV), and a map is kept from before and after any later grid
+change.
+
+Scan chains
+-----------
+
+The first full pass (run r38) stitched its 14,185 flops by location into
+16 chains, nine of 887 flops and seven of 886. The 114 ``pclk`` flops lead
+chain 14, followed by its lockup latch. The chain links add up to
+24,020.8 um of wire. A shift at 100 MHz loads the longest chain in about
+8.9 us.
+
+Status
+------
+
+Release 1.3 is not signed off. Its first part reached a routed first full
+pass (run r38) and fixed the outline from it, and run r39 confirmed the
+outline. In run r39 equivalence proves the synthesized netlist equal to
+release 1.1's RTL elaborated at 24 entries and the final netlist equal to
+the synthesized one. Closure, the record run and the release run from a
+clean checkout follow, and until then every miss stands in the pending list
+with its figure. The whole sign-off of run r38's layout gave
+SIGNOFF FAIL with 28 checks passed and the record check the one failure,
+with the timing figures below.
+
+==============================================  ================  ==========================
+Figure                                          Target            Run r38
+==============================================  ================  ==========================
+setup, functional mode, SS                      slack at least 0  +35.5 ps
+hold, FF                                        slack at least 0  +11.1 ps
+clock skew                                      at most 60 ps     21.4 ps (own check)
+SLVT share                                      at most 32%       16.05%
+==============================================  ================  ==========================
+
+The record check failed because ``runs/signoff.csv`` holds no row of the
+derivative yet; the pending list holds it under ``phlox_iq_e24`` until the
+record run writes the rows. Frozen, antenna, rebuilt, levels and faults do
+not apply. The sign-off's ``rtl`` check rests 40 of 45,421 compare points,
+the credit counters, on random cycles, and the project's two equivalence
+legs prove them. The latest clock pin stands 5.5 ps inside the window
+(374.5 ps), and hold at FF has 11.1 ps, so both have little margin for
+closure to spend.

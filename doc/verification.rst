@@ -322,3 +322,53 @@ Known weaknesses of the grade's verification are these, besides release
   netlist equal to the synthesized one, so the layout is proved by the
   chain of the two.
 - The bench runs at one clock ratio for the grade, 10 ns against 800 ps.
+
+6. Release 1.3, the 24-entry derivative
+=======================================
+
+The derivative's function is release 1.1's with 24 entries a queue, and
+its bench and reference model are release 1.1's, locked and unchanged. The
+bench reads the entry count from ``ID`` (bits 15:8) and accepts 12 to 24,
+and the model holds up to 24 entries, so every run checks credits, wakeup,
+select and issue at 24 entries without a new test. The first function
+check was the locked bench on the derivative's copy alone (run r36). The
+results of the whole sign-off run of its first full pass (run r38) are
+given below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+lock                         3 of 3 items passed
+bench                        16 of 16 items passed at 847 ps, every run BENCH PASS
+coverage                     passed: 100% of 588 lines and 204 branches (90% needed)
+mutants                      passed: 29 of 30 caught over all modules and 19 of 20
+                             in control logic; the survivors are release 1.0's
+                             known two (the divide tag bit, the SRAM read enable
+                             stuck at 1 outside BIST)
+gatesim                      24 of 24 items passed, on the synthesized and the final
+                             netlist
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 141,
+                             ``virus_end_ns`` 211, 1,711 cycles
+===========================  ========================================================
+
+The derivative adds two checks of its own, each seen to fail on a bad
+input.
+
+======================================  ========================================================
+check                                   seen to fail on
+======================================  ========================================================
+entry check (``make e24-check-``        release 1.0's and release 1.2's synthesized netlists,
+``entries``)                            20 entries a queue (160 ``fast_ready`` flops)
+bump model check (``make e24-check-``   release 1.0's routed DEF, whose die and straps give
+``bumps``)                              another model than ``e24/bumps.toml``
+======================================  ========================================================
+
+The final-netlist checks on the derivative's layout (run r39) passed: BIST
+of all 16 SRAMs with and without the injected fault, the workload at 6.0 a
+cycle in 1,712 cycles, the shift through all 16 chains, and the four-state
+runs on the RTL and both netlists. ``tb/pending`` lists no bench item.
+
+Known weaknesses of the derivative's verification are release 1.1's, and
+the sign-off's ``rtl`` check rests 40 of 45,421 compare points (the credit
+counters) on random cycles, which the project's two equivalence legs prove
+at 24 entries.
