@@ -403,3 +403,94 @@ throttle of release 1.1 is the chip's means of keeping issue below the
 power-virus level at the faster clock. Everything that this section does
 not name is as in release 1.1: the register map, the reset rules, the scan
 interface, the BIST and the SRAM replacement.
+
+12. Release 1.3, the 24-entry derivative
+========================================
+
+Release 1.3 is release 1.1's function with 24 entries a queue at 847 ps,
+for a core variant with a larger out-of-order window (*Phlox-IQ
+Specification*, section 19). It is laid out in an outline of its own and is
+not a drop-in for the slot of releases 1.0 to 1.2. It is not signed off yet:
+its first full pass (run r38) passed every sign-off check that judges the
+layout, and the record and release runs are to come. The outline is fixed,
+so the top can plan its slot on the figures below. ``make e24-handoff``
+writes the derivative's views into ``build/e24/handoff_1.0``, to which
+``build/handoff_1.3`` links: the same set as in section 1, each timing model
+and SPEF from a session of its own with one corner loaded.
+
+==========================  ==================================================
+Item                        Release 1.3 against release 1.1
+==========================  ==================================================
+outline                     120.96 by 241.92 um, 29,262.64 um2 (release 1.0:
+                            112.86 by 225.72 um); LEF ``SIZE 120.96 BY
+                            241.92``
+ports                       unchanged in names, widths, sides and layers;
+                            each pin's place along its edge is release 1.0's
+                            scaled by 1.0718 and put on the nearest track
+``clk``                     847 ps, entering at the southwest corner;
+                            ``pclk`` and the shift clocks 10 ns
+register map, ``ID``        unchanged but ``ID``, which reads 0x5048_1802
+                            (24 entries, ``VERSION`` 0x02)
+credits                     24 a queue after a core reset, in one count
+latency and throughput      unchanged in cycles, at every ``LIMIT``
+port budgets                release 1.0's (section 4)
+scan                        16 chains of 886 and 887 flops; the 114 ``pclk``
+                            flops lead chain 14, ahead of its lockup latch;
+                            the chain order is new
+power and drop              150.5 mW in the power-virus window; drop 1.61%
+                            VDD, 2.20% VSS (run r38)
+==========================  ==================================================
+
+The pins lie as follows on the derivative's die, in um from its southwest
+corner.
+
+==================================  ======  ========  ========================
+Group                               Pins    Edge      Span along the edge
+==================================  ======  ========  ========================
+``disp_``                           804     west      y = 69.0 to 152.8
+``credit_``                         40      west      y = 38.8 to 215.8
+``iss_``                            1,008   east      y = 4.9 to 222.5
+``ld_``                             27      south     x = 37.6 to 51.8
+``flush_``                          9       south     x = 37.4 to 76.3
+``train_``                          72      south     x = 37.7 to 80.2
+``clk``, ``rst_n``                  2       south     x = 2.12 and 3.18
+``apb_``                            81      north     x = 2.4 to 120.2
+``scan_``                           33      north     x = 0.8 to 60.3
+``pclk``, ``presetn``               2       north     x = 101.00 and 103.07
+==================================  ======  ========  ========================
+
+The supply bumps are release 1.0's 50 um checkerboard of 20 um pads,
+centred on the die: columns at x = 10.48, 60.48 and 110.48 um and rows at
+y = 20.96, 70.96, 120.96, 170.96 and 220.96 um, VDD where the column and row
+indices add up to an even number, 8 VDD and 7 VSS sites. The LEF gives them
+as M9 pins.
+
+The port timing of the derivative's SS model (``make e24-port-timing``,
+from the views of the layout of runs r38 and r39) is given below. The mean
+clock arrival at the registers in the model's session is 340.7 ps for
+``clk`` and 70.6 ps for ``pclk``.
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 46.1, disp_pred_last    435.2        +95.2
+                              [3]
+load tags, input  465         setup -116.1, ld_valid[2]     597.4        +132.4
+flush, input      425         setup -26.8, flush_rob[4]     508.1        +83.1
+credits, output   340         670.0, credit_count[27]       459.2        +119.2
+issue, output     380         640.7, iss_rob[14]            490.0        +110.0
+training, output  425         634.6, train_rob[56]          496.4        +71.4
+APB, input        5,000       setup 829.1, apb_paddr[11]    9,075.3      +4,075.3
+APB, output       5,000       359.9, apb_prdata[20]         9,667.7      +4,667.7
+================  ==========  ============================  ===========  ==========
+
+Every port group keeps a margin of 71.4 ps or more. Hold against a minimum
+input delay of 0, with 8 ps of uncertainty, is +10.4 ps on dispatch
+(``disp_payload[445]``), +51.1 ps on flush (``flush_rob[6]``), +89.3 ps on
+the load tags (``ld_tag[19]``) and +34.5 ps on the APB inputs
+(``apb_pwdata[6]``). ``clk`` reaches every register and SRAM clock pin
+353.2 to 374.5 ps after its pin at SS, skew 21.4 ps, about 22 ps later
+than at release 1.1, and ``pclk`` its 115 registers 104.1 to 112.4 ps after
+its pin (the project's clock window check, run r39). These views come from
+a layout that closure may still change; the release note of the signed-off
+derivative will give them again.
