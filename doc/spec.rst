@@ -1492,6 +1492,8 @@ File                                        Contents
 ``e24/settings/floorplan.tcl``              the outline, regions and pins
 ``e24/settings/pdn.tcl``                    the bump array
 ``e24/settings/place.tcl``                  release 1.2's threshold plan and repair settings
+``e24/settings/cts.tcl``                    the clock tree's values for this die (release 1.0's)
+``e24/settings.mk``                         release 1.2's trim of early clock leaves, off
 ``e24/bumps.toml``                          the bump model, written by ``scripts/bump_sources.tcl`` from
                                             the routed DEF
 ``scripts/entry_check.py``                  the entry count of a synthesized netlist

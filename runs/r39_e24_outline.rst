@@ -50,3 +50,8 @@ of its SS model at 847 ps and release 1.0's budgets:
    Hold, minimum input delay 0, uncertainty 8 ps: +10.4 ps on dispatch (disp_payload[445]), ...
 
 The project's checks on this layout are listed in run r38's record.
+
+A later commit gave the derivative a clock tree settings file of its own,
+which sets release 1.0's values for this die, and a make settings file that
+keeps the clock trim off. ``make e24-final`` in the working tree then ran
+every stage again and gave the same DEF (MD5 025e7894...).
