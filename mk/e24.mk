@@ -10,7 +10,7 @@
 # release settings file of the same name and so overrides it. The copy's
 # build folder is build/e24, so its layout stands in build/e24/flow.
 #
-# Every variable here starts with E24_, so that no released build reads one.
+# Every variable here starts with E24, so that no released build reads one.
 # The entry count reaches the copy's make only, on its command line, and from
 # there synthesis and equivalence.
 

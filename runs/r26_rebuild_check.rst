@@ -87,11 +87,14 @@ Commit   Shared change                                       Rebuild check
          does); the throttle checks take the floorplan
          settings file as a variable (default unchanged)
 f098909  ``mk/e24.mk`` added (every variable starts with     at 5b05a2b, PASS,
-         ``E24_``)                                           39 files equal
+         ``E24``)                                            39 files equal
 5b05a2b  ``scripts/ci.sh``: the derivative's layout in CI    at 5b05a2b, PASS,
                                                              39 files equal
 06b2bbe  ``mk/e24.mk``: the derivative's grid analysis       at 06b2bbe, PASS,
                                                              39 files equal
+58d9ff2  ``e24/settings.mk``, which ``mk/e24.mk`` includes   @@REBUILD3@@
+         in every make run (the clock trim, off), and a
+         comment of ``mk/e24.mk``
 =======  ==================================================  ====================
 
 .. code-block:: text
