@@ -92,12 +92,15 @@ f098909  ``mk/e24.mk`` added (every variable starts with     at 5b05a2b, PASS,
                                                              39 files equal
 06b2bbe  ``mk/e24.mk``: the derivative's grid analysis       at 06b2bbe, PASS,
                                                              39 files equal
-58d9ff2  ``e24/settings.mk``, which ``mk/e24.mk`` includes   @@REBUILD3@@
-         in every make run (the clock trim, off), and a
-         comment of ``mk/e24.mk``
+58d9ff2  ``e24/settings.mk``, which ``mk/e24.mk`` includes   at 3123b97, PASS,
+         in every make run (the clock trim, off)             39 files equal
+3123b97  a comment of ``mk/e24.mk``                          at 3123b97, PASS,
+                                                             39 files equal
 =======  ==================================================  ====================
 
 .. code-block:: text
 
    5b05a2b CI: the 24-entry derivative's layout through routing ...
+   release rebuild: PASS, 39 files equal to runs/release_views.sha256
+   3123b97 mk/e24.mk: its comment names the E24 prefix as it is ...
    release rebuild: PASS, 39 files equal to runs/release_views.sha256
