@@ -10,7 +10,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(PICTURE_DEF)
 
-# Strip boundaries, from the core inset and the eight equal strips
+# Strips, from the core inset and the eight equal strips, south to north
 source flow/settings/floorplan.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,10 +36,19 @@ set view {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
 }
-for {set index 1} {$index < [llength $strips]} {incr index} {
-    set y [expr {$core_margin + $index * $strip_height}]
-    append view "\ngui::add_ruler 0 $y $die_x1 $y [lindex $strips $index] strip_$index"
+# Each strip is drawn as a region of its own, only in this session and never
+# written, so that the viewer outlines it; its name alone labels it at its
+# middle. (A ruler would add its length, the die width, to every label.)
+set margin [expr {round($core_margin * $dbu)}]
+for {set index 0} {$index < [llength $strips]} {incr index} {
+    set y0 [expr {round(($core_margin + $index * $strip_height) * $dbu)}]
+    set y1 [expr {round(($core_margin + ($index + 1) * $strip_height) * $dbu)}]
+    set region [odb::dbRegion_create $block picture_strip_$index]
+    odb::dbBox_create $region $margin $y0 [expr {[$die xMax] - $margin}] $y1
+    set y [expr {$core_margin + ($index + 0.5) * $strip_height}]
+    append view "\ngui::add_label [expr {0.35 * $die_x1}] $y [lindex $strips $index] center white 14 strip_$index"
 }
+append view "\ngui::set_display_controls {Misc/Regions} visible true"
 # PICTURE_START names the start cells of an ECO: every other cell but fill
 # and taps is highlighted, so the ECO's cells stand out.
 if {[info exists ::env(PICTURE_START)]} {
