@@ -62,8 +62,13 @@ set south_span      [expr {$e24_entry_width * 40.0 / 67.54}]
 # Pins
 # =============================================================================
 # Every pin keeps the edge, layer and order that it has in release 1.0's
-# floorplan, which make builds first (build/flow/floorplan); its place along
-# the edge is scaled to this outline and put on the nearest track. The path
-# counts from the derivative's copy, whose build folder is build/e24.
-set pin_template       build/../flow/floorplan/phlox_iq.def
+# floorplan; its place along the edge is scaled to this outline and put on
+# the nearest track. The template is release 1.0's floorplan DEF, which make
+# builds first in the project's build folder: build/flow/floorplan/phlox_iq.def.
+# The flow runs in the derivative's copy, whose build folder is build/e24, a
+# folder inside the project's, so the project's build folder is the parent of
+# the copy's.
+set e24_copy_build     [file dirname [file normalize build/flow]]
+set e24_project_build  [file dirname $e24_copy_build]
+set pin_template       [file join $e24_project_build flow floorplan phlox_iq.def]
 set pin_template_scale 1
