@@ -41,7 +41,7 @@ GROUPS = (
 )
 HOLD_ORDER = ("dispatch", "flush", "load tags", "APB")
 
-COLUMNS = (("Port group", 16), ("Budget ps", 10), ("Model at SS, worst pin", 28),
+COLUMNS = (("Port group", 16), ("Budget ps", 10), ("Model at {corner}, worst pin", 28),
            ("Allowed ps", 11), ("Margin ps", 10))
 
 TIME_SCALE = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
@@ -407,9 +407,9 @@ def wrapped(text, width):
     return pieces
 
 
-def table_lines(rows):
+def table_lines(rows, corner="SS"):
     rule = "  ".join("=" * width for _, width in COLUMNS)
-    lines = [rule, cell_line([title for title, _ in COLUMNS]), rule]
+    lines = [rule, cell_line([title.format(corner=corner) for title, _ in COLUMNS]), rule]
     for row in rows:
         cells = [wrapped(text, width) for text, (_, width) in zip(row, COLUMNS)]
         for depth in range(max(len(pieces) for pieces in cells)):
@@ -458,6 +458,8 @@ def main():
     parser.add_argument("--budgets", type=budgets, default=None,
                         help="the six core port budgets in ps, dispatch,load,flush,credits,issue,training "
                              "(default: the 1.18 GHz part's)")
+    parser.add_argument("--corner", choices=("SS", "TT", "FF"), default="SS",
+                        help="the model's corner, for the table's heading (default: SS)")
     options = parser.parse_args()
 
     periods = dict(CLOCK_PERIOD, clk=options.clk_period)
@@ -471,7 +473,7 @@ def main():
     except ModelError as error:
         sys.exit(f"port_timing: {error}")
 
-    print("\n".join(table_lines(rows)))
+    print("\n".join(table_lines(rows, options.corner)))
     print()
     print(hold_line(holds))
 
