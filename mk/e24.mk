@@ -152,15 +152,19 @@ e24-handoff: e24-final
 	$(E24_MAKE) handoff HANDOFF_RELEASE=1.0
 	ln -sfn $(E24)/handoff_1.0 build/handoff_1.3
 
-# The port timing table of the derivative's SS model, at 847 ps and release
-# 1.0's budgets, with the mean clock arrivals that the model's session printed
+# The port timing tables of the derivative's SS and FF models, at 847 ps and
+# release 1.0's budgets, each with the mean clock arrivals that its model's
+# session printed
 E24_BUDGETS  = 340,465,425,340,380,425
-E24_ARRIVAL  = $$(sed -n 's/^mean arrival of $(1) at slow: \(.*\) ps$$/\1/p' $(E24_DIR)/handoff_1.0/log_slow.txt)
+E24_ARRIVAL  = $$(sed -n 's/^mean arrival of $(1) at $(2): \(.*\) ps$$/\1/p' $(E24_DIR)/handoff_1.0/log_$(2).txt)
+E24_PORT_TIMING = python3 scripts/port_timing.py $(E24_DIR)/handoff_1.0/phlox_iq.$(1).lib --corner $(2) \
+	--clk-arrival "$(call E24_ARRIVAL,clk,$(1))" --pclk-arrival "$(call E24_ARRIVAL,pclk,$(1))" \
+	--clk-period 847 --budgets $(E24_BUDGETS)
 
 e24-port-timing:
-	@python3 scripts/port_timing.py $(E24_DIR)/handoff_1.0/phlox_iq.slow.lib \
-		--clk-arrival "$(call E24_ARRIVAL,clk)" --pclk-arrival "$(call E24_ARRIVAL,pclk)" \
-		--clk-period 847 --budgets $(E24_BUDGETS)
+	@$(call E24_PORT_TIMING,slow,SS)
+	@echo
+	@$(call E24_PORT_TIMING,fast,FF)
 
 # The throttle ECO's checks, pointed at the derivative's layout, copy and
 # settings: floorplan and scan against the derivative's outline, clock window
