@@ -37,7 +37,8 @@ E24_MAKE       = $(MAKE) --no-print-directory -C $(E24_TREE) ENTRIES=$(E24_ENTRI
 	$(if $(filter 1,$(E24_CLOCK_TRIM)),ECO_EDITS=flow/$(notdir $(E24_TRIM_STAGE)))
 
 .PHONY: e24-src e24-synth e24-floorplan e24-place e24-cts e24-route e24-final e24-equiv e24-equiv-route \
-	e24-check-entries e24-bumps e24-check-bumps e24-handoff e24-port-timing e24-checks e24-bench e24-early e24-signoff
+	e24-check-entries e24-bumps e24-check-bumps e24-handoff e24-check-handoff-lef e24-port-timing e24-checks e24-bench \
+	e24-early e24-signoff
 
 # =============================================================================
 # The copy
@@ -152,6 +153,14 @@ e24-handoff: e24-final
 	$(E24_MAKE) handoff HANDOFF_RELEASE=1.0
 	ln -sfn $(E24)/handoff_1.0 build/handoff_1.3
 
+# The derivative's abstract against the pins of its routed DEF, shape for
+# shape, and its pins' edges and order against release 1.0's floorplan DEF,
+# from which they were placed. E24_LEF_BREAK=defpin or order passes a bad
+# input, and the check must then fail.
+e24-check-handoff-lef:
+	tclsh tests/handoff_lef/handoff_lef.tcl -lef $(E24_DIR)/handoff_1.0/phlox_iq.lef -def $(E24_FLOW)/final/phlox_iq.def \
+		-order $(E24_PINS:.odb=.def) $(if $(E24_LEF_BREAK),-break $(E24_LEF_BREAK))
+
 # The port timing tables of the derivative's SS and FF models, at 847 ps and
 # release 1.0's budgets, each with the mean clock arrivals that its model's
 # session printed
@@ -170,8 +179,9 @@ e24-port-timing:
 # settings: floorplan and scan against the derivative's outline, clock window
 # with the throttle's registers among the sinks, SLVT share, utilization,
 # shift through every chain, four-state runs and the final-netlist checks.
-# The abstract is the derivative's own, so the comparison with release 1.0's
-# is left out. The hand-off constraints are checked in the copy. With
+# The abstract is the derivative's own, so it is checked against its routed
+# DEF and release 1.0's pin order (above) instead of against release 1.0's
+# abstract. The hand-off constraints are checked in the copy. With
 # THROTTLE_BREAK=1 the bad inputs are release 1.0's chain file and layout.
 E24_CHECKS     = floorplan clocks slvt util scan xprop-rtl xprop-synth netlist
 E24_CHECK_VARS = THROTTLE_BUILD=$(E24_DIR) THROTTLE_OUT=$(E24_DIR)/checks \
@@ -183,6 +193,7 @@ e24-checks:
 	$(MAKE) --no-print-directory -k throttle-checks $(E24_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory e24-check-entries || status=1; \
 	$(MAKE) --no-print-directory e24-check-bumps || status=1; \
+	$(MAKE) --no-print-directory e24-check-handoff-lef || status=1; \
 	$(E24_MAKE) check-handoff-sdc HANDOFF_RELEASE=1.0 || status=1; \
 	exit $$status
 
