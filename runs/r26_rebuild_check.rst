@@ -96,6 +96,16 @@ f098909  ``mk/e24.mk`` added (every variable starts with     at 5b05a2b, PASS,
          in every make run (the clock trim, off)             39 files equal
 3123b97  a comment of ``mk/e24.mk``                          at 3123b97, PASS,
                                                              39 files equal
+7d92ef8  the layout picture outlines and names each strip    at 10ef656, PASS,
+         (pictures are not among the compared files)         39 files equal
+8316205  ``scripts/port_timing.py``: ``--corner`` for the    at f5a4d2f, PASS,
+         table's heading, SS by default                      39 files equal
+d847bbe  ``mk/e24.mk``: the derivative's FF port timing      at f5a4d2f, PASS,
+         table                                               39 files equal
+622d43a  the hand-off LEF check's ``-def`` and ``-order``    at f5a4d2f, PASS,
+         comparisons                                         39 files equal
+81279fc  ``mk/e24.mk``: ``e24-check-handoff-lef``            at f5a4d2f, PASS,
+                                                             39 files equal
 =======  ==================================================  ====================
 
 .. code-block:: text
@@ -103,4 +113,8 @@ f098909  ``mk/e24.mk`` added (every variable starts with     at 5b05a2b, PASS,
    5b05a2b CI: the 24-entry derivative's layout through routing ...
    release rebuild: PASS, 39 files equal to runs/release_views.sha256
    3123b97 mk/e24.mk: its comment names the E24 prefix as it is ...
+   release rebuild: PASS, 39 files equal to runs/release_views.sha256
+   10ef656 Derivative's floorplan settings: the pin template named plainly ...
+   release rebuild: PASS, 39 files equal to runs/release_views.sha256
+   f5a4d2f Layout pictures of all four releases drawn again ...
    release rebuild: PASS, 39 files equal to runs/release_views.sha256
