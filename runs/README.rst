@@ -47,7 +47,11 @@ first function check, run r37 its first placement with the loop path, and
 run r38 its first full pass, whose first row gives the flow's slack of the
 shift ECO and whose second gives the whole sign-off of that layout, without
 ``--record``. Run r39 laid it out again from a clean checkout in the outline
-fixed from run r38, with the same final DEF.
+fixed from run r38, with the same final DEF. Run r40 is the derivative's
+whole sign-off with ``--record`` from a clean checkout, on the same DEF,
+which wrote its rows of ``runs/signoff.csv`` and failed on the stale
+pending record row alone. Run r41 is its release run from a clean
+checkout.
 
 Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
 routed database. Runs r19 to r21 were the first ECO runs, on
@@ -102,4 +106,5 @@ r37     f098909      placement     -0.4      -0.0004    +22.3     n/a       n/a 
 r38     f098909      shift ECO     +39.2     0.0        +11.7     0         0      16,022
 r38     f098909      sign-off      +35.5     0.0        +11.1     0         0      15,894
 r39     5b05a2b      shift ECO     +39.2     0.0        +11.7     0         0      16,022
+r40     d847bbe      sign-off      +35.5     0.0        +11.1     0         0      15,894
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
