@@ -335,8 +335,8 @@ H1    The derivative's RTL patch sets     serious   The derivative's make target
       design would stand at about 71%.
 H2    The plan gave each rail a 50 um     serious   Release 1.0's 50 um               the IR item of the
       bump grid of its own. On a die of             checkerboard, VDD where *i* +     derivative's whole sign-off
-      121 by 242 um that gives 15 VDD               *j* is even, centred on the die,  (run r38, 2.20% on VSS), its
-      and 10 VSS sites against release              8 VDD and 7 VSS sites, with a     maps in ``doc/ir``, the grid
+      121 by 242 um that gives 15 VDD               *j* is even, centred on the die,  (runs r38 and r40, 2.20% on
+      and 10 VSS sites against release              8 VDD and 7 VSS sites, with a     VSS), its maps in ``doc/ir``, the grid
       1.0's one checkerboard of 8 VDD               strap of its own net under every  analysis's origin comparison
       and 7 VSS, so the IR check would              pad. The bump model is generated  (``make e24-ir-analysis``) and
       see 10 VSS feeds instead of 7 and             from the derivative's routed      ``make e24-check-bumps`` in CI
@@ -368,14 +368,12 @@ H4    The plan cited a locked-bench       lesser    The result is recorded. The 
 H5    The plan put the rise of the        lesser    The clock window check gates      the clock window check on
       insertion delay at about 10 ps.               every derivative layout, and      every derivative layout (run
       Release 1.0's latest pin (350.9               release 1.2's trim of early       r38, 351.6 to 372.1 ps in the
-                                                                                      flow, 353.2 to 374.5 ps
-                                                                                      extracted)
-      ps) holds about 45 ps of port, 100            leaves is available as a setting
-      ps of trunk and 210 ps of tree,               (``E24_CLOCK_TRIM``). The first
-      and 7% more trunk and tree with               full pass needed no trim.
-      17% more sinks put it near 373 ps,
-      7 ps inside 380. Release 1.2
-      showed that the same settings can
+      ps) holds about 45 ps of port, 100            leaves is available as a setting  flow, 353.2 to 374.5 ps
+      ps of trunk and 210 ps of tree,               (``E24_CLOCK_TRIM``). The first   extracted), and the 5.5 ps
+      and 7% more trunk and tree with               full pass needed no trim.         left to the limit written down
+      17% more sinks put it near 373 ps,                                              as a margin (specification,
+      7 ps inside 380. Release 1.2                                                    section 19, and integration
+      showed that the same settings can                                               notes, section 12)
       also put pins under 320 ps.
 ====  ==================================  ========  ================================  ==============================
 

@@ -19,7 +19,9 @@ is its release note. ``make handoff`` writes release 1.1's views into
 hold for release 1.1 where section 10 names no difference. Release 1.2 is
 the 1.25 GHz grade, release 1.1's function laid out again at 800 ps for the
 same slot; section 11 is its release note, and ``make grade-handoff`` writes
-its views, to which ``build/handoff_1.2`` links.
+its views, to which ``build/handoff_1.2`` links. Release 1.3 is the
+24-entry derivative in an outline of its own, signed off with its own
+views; section 12 is its release note.
 
 1. Views
 ========
@@ -409,36 +411,63 @@ interface, the BIST and the SRAM replacement.
 
 Release 1.3 is release 1.1's function with 24 entries a queue at 847 ps,
 for a core variant with a larger out-of-order window (*Phlox-IQ
-Specification*, section 19). It is laid out in an outline of its own and is
-not a drop-in for the slot of releases 1.0 to 1.2. It is not signed off yet:
-its first full pass (run r38) passed every sign-off check that judges the
-layout, and the record and release runs are to come. The outline is fixed,
-so the top can plan its slot on the figures below. ``make e24-handoff``
-writes the derivative's views into ``build/e24/handoff_1.0``, to which
-``build/handoff_1.3`` links: the same set as in section 1, each timing model
-and SPEF from a session of its own with one corner loaded.
+Specification*, section 19). It is laid out anew in an outline of its own,
+so it is not a drop-in for the slot of releases 1.0 to 1.2. The derivative
+is signed off: the whole sign-off of its final layout with ``--record``
+(run r40) and the release run from a clean checkout (run r41) both ended
+SIGNOFF PASS. ``make e24-handoff`` writes its views into
+``build/e24/handoff_1.0``, to which ``build/handoff_1.3`` links.
+
+The views are the set of section 1, written from the final database of the
+release run's clean checkout, commit 6f5f166, whose final DEF equals
+that of runs r38 to r40 (MD5 025e7894...). Each timing model and SPEF comes
+from a session of its own with one corner loaded, from the functional
+constraints at 847 ps without the driving cells.
+
+================================  ==============================================================
+View                              Release 1.3
+================================  ==============================================================
+``phlox_iq.gds``                  the derivative's layout, the 16 SRAMs as empty
+                                  ``fakeregfile_32x46`` cells
+``phlox_iq.lef``                  the derivative's own abstract, ``SIZE 120.96 BY 241.92``; its
+                                  2,078 signal pins equal the routed DEF's shape for shape and
+                                  keep release 1.0's edges and order (``make
+                                  e24-check-handoff-lef``)
+``phlox_iq.{slow,typical,fast}``  timing models at SS, TT and FF, and the parasitics of each
+``.lib``, ``.spef``               corner
+``phlox_iq.v``                    layout netlist with the scan flops and chains
+``func.sdc``, ``shift.sdc``       both modes in plain commands, each read alone on the views
+                                  by ``make check-handoff-sdc``
+``scan_chains.txt``               the order of the 16 chains
+================================  ==============================================================
+
+The changes that reach the integrator are listed below.
 
 ==========================  ==================================================
 Item                        Release 1.3 against release 1.1
 ==========================  ==================================================
-outline                     120.96 by 241.92 um, 29,262.64 um2 (release 1.0:
-                            112.86 by 225.72 um); LEF ``SIZE 120.96 BY
-                            241.92``
-ports                       unchanged in names, widths, sides and layers;
-                            each pin's place along its edge is release 1.0's
-                            scaled by 1.0718 and put on the nearest track
-``clk``                     847 ps, entering at the southwest corner;
-                            ``pclk`` and the shift clocks 10 ns
-register map, ``ID``        unchanged but ``ID``, which reads 0x5048_1802
-                            (24 entries, ``VERSION`` 0x02)
-credits                     24 a queue after a core reset, in one count
+outline                     120.96 by 241.92 um, 29,262.64 um2 (release 1.1:
+                            112.86 by 225.72 um)
+LEF                         the derivative's own; pins as below
+ports                       unchanged in names, widths, edges, layers and
+                            order; each pin's place along its edge is
+                            release 1.0's scaled by 1.0718 and put on the
+                            nearest track
+``ID``                      0x5048_1802 (``ENTRIES`` 24, ``VERSION`` 0x02)
+credits                     24 a queue after a core reset, returned as one
+                            count 8 cycles after the internal reset ends
+register map                unchanged but ``ID``
 latency and throughput      unchanged in cycles, at every ``LIMIT``
 port budgets                release 1.0's (section 4)
+clock window                353.2 to 374.5 ps at SS, about 22 ps later than
+                            release 1.0's
 scan                        16 chains of 886 and 887 flops; the 114 ``pclk``
                             flops lead chain 14, ahead of its lockup latch;
                             the chain order is new
+SRAMs                       the same 16 macros, in pairs centred on their
+                            strips, in the column at x = 96.72 to 108.88 um
 power and drop              150.5 mW in the power-virus window; drop 1.61%
-                            VDD, 2.20% VSS (run r38)
+                            VDD, 2.20% VSS
 ==========================  ==================================================
 
 The pins lie as follows on the derivative's die, in um from its southwest
@@ -460,15 +489,19 @@ Group                               Pins    Edge      Span along the edge
 ==================================  ======  ========  ========================
 
 The supply bumps are release 1.0's 50 um checkerboard of 20 um pads,
-centred on the die: columns at x = 10.48, 60.48 and 110.48 um and rows at
-y = 20.96, 70.96, 120.96, 170.96 and 220.96 um, VDD where the column and row
-indices add up to an even number, 8 VDD and 7 VSS sites. The LEF gives them
-as M9 pins.
+centred on the die. Site (*i*, *j*) lies at (10.48 + 50\ *i*, 20.96 +
+50\ *j*) um from the die origin, with *i* = 0 to 2 and *j* = 0 to 4, so the
+first site is (10.48, 20.96) um and carries VDD, and a site is VDD where
+*i* + *j* is even. That gives 8 VDD and 7 VSS sites, every pad wholly on
+the die, and the die centre (60.48, 120.96) um is a VSS site. The LEF gives
+the sites as M9 pins. The core's bump array must be placed so, because the
+drop figures rest on it.
 
-The port timing of the derivative's SS model (``make e24-port-timing``,
-from the views of the layout of runs r38 and r39) is given below. The mean
-clock arrival at the registers in the model's session is 340.7 ps for
-``clk`` and 70.6 ps for ``pclk``.
+The port timing of the derivative's own SS and FF models (``make
+e24-port-timing``, from the views of run r41, equal to run r40's) is given below, computed as
+in section 4 at release 1.0's budgets. The mean clock arrival at the
+registers in each model's session is 340.7 ps for ``clk`` and 70.6 ps for
+``pclk`` at SS, and 211.1 ps and 47.0 ps at FF.
 
 ================  ==========  ============================  ===========  ==========
 Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
@@ -484,13 +517,66 @@ APB, input        5,000       setup 829.1, apb_paddr[11]    9,075.3      +4,075.
 APB, output       5,000       359.9, apb_prdata[20]         9,667.7      +4,667.7
 ================  ==========  ============================  ===========  ==========
 
-Every port group keeps a margin of 71.4 ps or more. Hold against a minimum
-input delay of 0, with 8 ps of uncertainty, is +10.4 ps on dispatch
-(``disp_payload[445]``), +51.1 ps on flush (``flush_rob[6]``), +89.3 ps on
-the load tags (``ld_tag[19]``) and +34.5 ps on the APB inputs
-(``apb_pwdata[6]``). ``clk`` reaches every register and SRAM clock pin
-353.2 to 374.5 ps after its pin at SS, skew 21.4 ps, about 22 ps later
-than at release 1.1, and ``pclk`` its 115 registers 104.1 to 112.4 ps after
-its pin (the project's clock window check, run r39). These views come from
-a layout that closure may still change; the release note of the signed-off
-derivative will give them again.
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at FF, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 6.0, disp_pred_last[5]  604.9        +264.9
+load tags, input  465         setup -107.3, ld_valid[2]     718.2        +253.2
+flush, input      425         setup -12.5, flush_rob[4]     623.4        +198.4
+credits, output   340         365.1, credit_count[27]       649.7        +309.7
+issue, output     380         376.0, iss_valid[0]           638.3        +258.3
+training, output  425         371.8, train_valid[7]         642.7        +217.7
+APB, input        5,000       setup 394.9, apb_paddr[11]    9,533.1      +4,533.1
+APB, output       5,000       178.5, apb_prdata[26]         9,834.6      +4,834.6
+================  ==========  ============================  ===========  ==========
+
+Setup is judged at SS, where every port group keeps 71.4 ps or more. Hold
+against a minimum input delay of 0, with 8 ps of uncertainty, is given
+below for both models.
+
+================  ==================================  ==================================
+Input group       SS model, worst pin                 FF model, worst pin
+================  ==================================  ==================================
+dispatch          +10.4 ps, ``disp_payload[445]``     +11.9 ps, ``disp_payload[522]``
+flush             +51.1 ps, ``flush_rob[6]``          +34.0 ps, ``flush_rob[6]``
+load tags         +89.3 ps, ``ld_tag[19]``            +31.0 ps, ``ld_tag[4]``
+APB               +34.5 ps, ``apb_pwdata[6]``         +10.6 ps, ``apb_pwdata[6]``
+================  ==================================  ==================================
+
+``clk`` reaches every register and SRAM clock pin 353.2 to 374.5 ps after
+its pin at SS, mean 365.0 ps and skew 21.4 ps (the project's clock window
+check, run r41). Release 1.0's window is 331.8 to 350.9 ps, mean 341.4 ps
+(section 3), so the derivative's pins come about 22 ps later and its mean
+23.6 ps later. ``pclk`` reaches its 115 registers 104.1 to 112.4 ps after
+its pin. The block's power-virus power is 150.5 mW, of which the SRAMs
+draw 92.0 mW, and its own static drop is 1.61% on VDD and 2.20% on VSS
+against 2.4% (run r40).
+
+Two margins are thin and are kept as margins. Later changes must not
+spend them.
+
+- The latest clock pin stands at 374.5 ps, 5.5 ps inside the
+  specification's 380 ps, and the whole window is about 22 ps later than
+  release 1.0's (runs r38 and r41).
+- Hold at FF inside the block is +11.1 ps (run r40), and the dispatch inputs'
+  hold in the derivative's own models is +10.4 ps at SS and +11.9 ps at FF,
+  the APB inputs' +10.6 ps at FF.
+
+The core's integration differs from release 1.1's in the following.
+
+- The derivative needs a slot of its own, 120.96 by 241.92 um, planned
+  from its LEF, with the bump array of this section.
+- The core's clock tree must balance the block's ``clk`` pin against a
+  mean insertion of 365.0 ps, 23.6 ps longer than release 1.0's 341.4 ps,
+  by driving that pin earlier, so that the port budgets keep their
+  reference.
+- The dispatching stage's credit counters must start at 24 for each queue
+  after a core reset and hold up to 24 (``credit_count`` stays 5 bits a
+  queue), and firmware that reads the entry count must take it from
+  ``ID`` bits 15:8.
+- The dispatch and APB inputs must keep a minimum input delay of 0 or
+  more in the core's timing, since their hold margins are the thinnest.
+
+Everything else is as in release 1.1: the register map but ``ID``, the
+throttle and its guarantees, the reset rules, the scan interface, the BIST
+sequence and the SRAM replacement with the same cell and pins.

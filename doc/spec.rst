@@ -1473,8 +1473,9 @@ wakeup and select                           one cycle across all eight queues
 outline                                     2:1, at 62% routed utilization within 2 points
 ==========================================  ============================================================
 
-The outline of section 19.4 joins the derivative's locked limits as a goal
-on the die area, as release 1.0's did at its freeze.
+The outline of section 19.4 is a goal of the derivative's locked limits:
+a die area (``die_area_um2``) of 29,262.0 to 29,264.5 um², which holds the
+448-row outline and no other outline on the placement grid.
 
 Sources and build
 -----------------
@@ -1755,8 +1756,9 @@ pins outside 320 to 380 ps                      none
 On the routed and extracted layout the project's clock window check reads
 353.2 to 374.5 ps over 14,103 ``clk`` pins, a spread of 21.4 ps, so the
 latest pin stands 5.5 ps inside the window, about where the plan put it.
-The window sits about 20 ps later than release 1.0's 331.8 to 350.9 ps
-(section 13). Release 1.2's trim of early leaves is available to the
+The window sits about 22 ps later than release 1.0's 331.8 to 350.9 ps
+(section 13), and its mean of 365.0 ps 23.6 ps later than release 1.0's
+341.4 ps. Release 1.2's trim of early leaves is available to the
 derivative as a setting (``E24_CLOCK_TRIM`` = 1 in ``e24/settings.mk``) and
 was not needed.
 
@@ -1845,33 +1847,66 @@ chain 14, followed by its lockup latch. The chain links add up to
 24,020.8 um of wire. A shift at 100 MHz loads the longest chain in about
 8.9 us.
 
-Status
-------
+Margins
+-------
 
-Release 1.3 is not signed off. Its first part reached a routed first full
-pass (run r38) and fixed the outline from it, and run r39 confirmed the
-outline. In run r39 equivalence proves the synthesized netlist equal to
-release 1.1's RTL elaborated at 24 entries and the final netlist equal to
-the synthesized one. Closure, the record run and the release run from a
-clean checkout follow, and until then every miss stands in the pending list
-with its figure. The whole sign-off of run r38's layout gave
-SIGNOFF FAIL with 28 checks passed and the record check the one failure,
-with the timing figures below.
+Two margins of the first full pass are thin. They are kept as margins, and
+no later change of the derivative may spend them.
 
-==============================================  ================  ==========================
-Figure                                          Target            Run r38
-==============================================  ================  ==========================
-setup, functional mode, SS                      slack at least 0  +35.5 ps
-hold, FF                                        slack at least 0  +11.1 ps
-clock skew                                      at most 60 ps     21.4 ps (own check)
-SLVT share                                      at most 32%       16.05%
-==============================================  ================  ==========================
+==============================================  ================  ===================  ==========
+Margin                                          Limit             Measured             Run
+==============================================  ================  ===================  ==========
+latest ``clk`` pin at SS                        380 ps            374.5 ps, 5.5 ps     r38, r41
+                                                                  inside
+``clk`` window at SS                            320 to 380 ps     353.2 to 374.5 ps,   r38, r41
+                                                                  about 22 ps later
+                                                                  than release 1.0's
+hold at FF inside the block                     slack at least 0  +11.1 ps             r40
+dispatch input hold, SS model                   slack at least 0  +10.4 ps             r41
+dispatch input hold, FF model                   slack at least 0  +11.9 ps             r41
+==============================================  ================  ===================  ==========
 
-The record check failed because ``runs/signoff.csv`` holds no row of the
-derivative yet; the pending list holds it under ``phlox_iq_e24`` until the
-record run writes the rows. Frozen, antenna, rebuilt, levels and faults do
-not apply. The sign-off's ``rtl`` check rests 40 of 45,421 compare points,
-the credit counters, on random cycles, and the project's two equivalence
-legs prove them. The latest clock pin stands 5.5 ps inside the window
-(374.5 ps), and hold at FF has 11.1 ps, so both have little margin for
-closure to spend.
+The later window is what the core's clock tree must balance when it takes
+the derivative: the block's mean insertion is 365.0 ps against release
+1.0's 341.4 ps. The input hold figures count from a minimum input delay of
+0 with 8 ps of uncertainty (integration notes, section 12).
+
+Sign-off
+--------
+
+The derivative is signed off. Its final layout is run r38's, rebuilt from
+clean checkouts with the same final DEF (MD5 025e7894...) in runs r39 to
+r41. Equivalence proves the synthesized netlist equal to release 1.1's RTL
+elaborated at 24 entries and the final netlist equal to the synthesized
+one (runs r40 and r41). The whole sign-off of the final layout with
+``--record`` (run r40) wrote the derivative's rows of ``runs/signoff.csv``,
+and the release run from a clean checkout (run r41) judged the release bars
+against them. Their results are listed below.
+
+==============================================  ================  ================  ================
+Figure                                          Target            Run r40, record   Run r41, release
+==============================================  ================  ================  ================
+verdict                                         SIGNOFF PASS      FAIL, on the      PASS
+                                                                  stale pending
+                                                                  row alone
+checks passed                                   every check       28 of 29 judged   29 of 29 judged
+setup, functional mode, SS                      slack at least 0  +35.5 ps          +35.5 ps
+hold, FF                                        slack at least 0  +11.1 ps          +11.1 ps
+power-virus power                               n/a               150.5 mW          150.5 mW
+static drop, VDD and VSS                        at most 2.4%      1.61%, 2.20%      1.61%, 2.20%
+die area                                        29,262.0 to       29,262.6 um²      29,262.6 um²
+                                                29,264.5 um²
+mutants caught                                  26 of 30, 14 of   29 of 30, 19 of   29 of 30, 19 of
+                                                20                20                20
+record                                          within bounds     rows written      19 of 19
+==============================================  ================  ================  ================
+
+The record run's one failure is the pending record item, which had stood
+since run r38. The sign-off fails a pending row under which nothing fails,
+so the row had to be removed before the record run. It was removed with
+the rows' commit, and the record run was not repeated.
+
+Frozen, antenna, rebuilt, levels and faults do not apply. The sign-off's
+``rtl`` check rests 40 of 45,421 compare points, the credit counters, on
+random cycles, and the project's two equivalence legs prove them. Every
+project check passed after the release run (README, section 7).

@@ -132,16 +132,42 @@ grid analysis (``make ir-analysis``)   a power table without the SRAMs, and a bu
 3. Known weaknesses
 ===================
 
-- Three mutants of the last draws were not caught and are not proved
-  equivalent by the sign-off command, two of them in the draws of r11 and
-  r17. A
-  divide tag bit inverted in the first stage of the divider pipeline flips
-  back before it is used 18 cycles later, and an SRAM read enable stuck at 1
-  outside BIST reaches no output, so both change no port; this rests on
-  reasoning only. A counter snapshot that keeps
-  following the count while the acknowledge is high returns a value within
-  the range the specification allows, but breaks the crossing rule that the
-  snapshot is held while it crosses; no function test can see it.
+- Two mutants survive the draws of every release, one in each draw, and
+  the sign-off command proves neither equivalent within its time. Neither
+  changes a port, so neither can be caught by a better test. Run r38's
+  report names them as follows, and the records of releases 1.0 to 1.2 name
+  the same two by kind.
+
+  ======================  ================================================================
+  draw                    survivor and why no test sees it
+  ======================  ================================================================
+  all modules, mutant 13  ``u_wakeup.divide_tag[3]`` inverted at its register's output
+                          (``phlox_wakeup.sv``, the divide's destination tag). The
+                          inverted output also feeds the register's hold multiplexer, so
+                          the stored bit toggles in every cycle while the tag is held.
+                          The tag is captured at the end of stage 1 and read only in the
+                          broadcast cycle, stage 19. After 17 toggles the inverted
+                          output shows the captured bit again, so the fast bus carries
+                          the right tag.
+                          A proof needs 19 cycles of depth and is not reached in the
+                          sign-off's minute.
+  control, mutant 94      ``u_queue3.u_payload_hi.rd_en`` stuck at 1 in ``bist_mode ?
+                          bist_rd_en : rd_en`` (``phlox_payload_ram.sv``). The macro then
+                          reads in every functional cycle, but its data reaches
+                          ``iss_payload`` only through a register clocked in the cycle
+                          after a grant, when the read enable is 1 in both designs. Only
+                          the SRAMs' read power rises, which no function test can see,
+                          and the sign-off did not set the mutant aside as an idle read.
+  ======================  ================================================================
+
+  Both rest on reasoning, on the mutated netlist that the sign-off writes
+  (the XOR of the tag bit feeds the broadcast's AND and the hold
+  multiplexer alike) and on the bench's passing runs, not on a proof. A
+  counter snapshot that keeps following the count while the acknowledge is
+  high survived an earlier draw of release 1.0 (run r11). It returns a value
+  within the range the specification allows, but breaks the crossing rule
+  that the snapshot is held while it crosses, and no function test can see
+  it.
 - A write clock gate whose enable stuck at 1 would clock its SRAM in every
   cycle, which costs power but changes no port, so no function test can see
   it; only the sign-off's power figure would. This rests on reasoning, since
@@ -296,9 +322,10 @@ lock                         3 of 3 items passed: the bench, model and release 1
 bench                        16 of 16 items passed at 800 ps, every run BENCH PASS
 coverage                     passed: 100% of 588 lines and 204 branches (90% needed)
 mutants                      passed: 29 of 30 caught over all modules and 19 of 20
-                             in control logic; the survivors are release 1.0's
-                             known two (the divide tag bit, the SRAM read enable
-                             stuck at 1 outside BIST)
+                             in control logic; one survivor in each draw, mutant
+                             13 (``u_wakeup.divide_tag[3]`` inverted) and mutant
+                             94 (``u_queue3.u_payload_hi.rd_en`` stuck at 1),
+                             neither of which changes a port (section 3)
 gatesim                      24 of 24 items passed, on the synthesized and the final
                              netlist of release 1.2's layout (run r32)
 workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 131,
@@ -332,8 +359,8 @@ bench reads the entry count from ``ID`` (bits 15:8) and accepts 12 to 24,
 and the model holds up to 24 entries, so every run checks credits, wakeup,
 select and issue at 24 entries without a new test. The first function
 check was the locked bench on the derivative's copy alone (run r36). The
-results of the whole sign-off run of its first full pass (run r38) are
-given below.
+results of the whole sign-off runs of its final layout (runs r38 and r40,
+equal in every function figure) are given below.
 
 ===========================  ========================================================
 check                        result
@@ -342,17 +369,17 @@ lock                         3 of 3 items passed
 bench                        16 of 16 items passed at 847 ps, every run BENCH PASS
 coverage                     passed: 100% of 588 lines and 204 branches (90% needed)
 mutants                      passed: 29 of 30 caught over all modules and 19 of 20
-                             in control logic; the survivors are release 1.0's
-                             known two (the divide tag bit, the SRAM read enable
-                             stuck at 1 outside BIST)
+                             in control logic; one survivor in each draw, mutant
+                             13 (``u_wakeup.divide_tag[3]`` inverted) and mutant
+                             94 (``u_queue3.u_payload_hi.rd_en`` stuck at 1),
+                             neither of which changes a port (section 3)
 gatesim                      24 of 24 items passed, on the synthesized and the final
                              netlist
 workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 141,
                              ``virus_end_ns`` 211, 1,711 cycles
 ===========================  ========================================================
 
-The derivative adds two checks of its own, each seen to fail on a bad
-input.
+The derivative adds checks of its own, each seen to fail on a bad input.
 
 ======================================  ========================================================
 check                                   seen to fail on
@@ -361,14 +388,26 @@ entry check (``make e24-check-``        release 1.0's and release 1.2's synthesi
 ``entries``)                            20 entries a queue (160 ``fast_ready`` flops)
 bump model check (``make e24-check-``   release 1.0's routed DEF, whose die and straps give
 ``bumps``)                              another model than ``e24/bumps.toml``
+hand-off LEF against the routed DEF     ``E24_LEF_BREAK=defpin`` (one pin shape moved by a
+(``make e24-check-handoff-lef``)        48 nm track), and the derivative's LEF against release
+                                        1.0's routed DEF
+pin edges and order against release     ``E24_LEF_BREAK=order`` (two neighbouring scan inputs
+1.0's floorplan (the same target)       on the north edge swapped)
 ======================================  ========================================================
 
-The final-netlist checks on the derivative's layout (run r39) passed: BIST
-of all 16 SRAMs with and without the injected fault, the workload at 6.0 a
-cycle in 1,712 cycles, the shift through all 16 chains, and the four-state
-runs on the RTL and both netlists. ``tb/pending`` lists no bench item.
+The final-netlist checks on the derivative's layout passed in runs r39,
+r40 and r41: BIST of all 16 SRAMs with and without the injected fault, the
+workload at 6.0 a cycle in 1,712 cycles, the shift through all 16 chains,
+and the four-state runs on the RTL and both netlists. ``tb/pending`` lists
+no bench item. The hand-off LEF check passed on run r40's views, 2,078
+signal pins equal to the routed DEF's and none out of release 1.0's order,
+and failed with each ``E24_LEF_BREAK`` and against release 1.0's DEF.
 
-Known weaknesses of the derivative's verification are release 1.1's, and
-the sign-off's ``rtl`` check rests 40 of 45,421 compare points (the credit
-counters) on random cycles, which the project's two equivalence legs prove
-at 24 entries.
+Known weaknesses of the derivative's verification are those of section 3,
+which hold for every release, and the following. The sign-off's ``rtl`` check
+rests 40 of 45,421 compare points (the credit counters) on random cycles,
+which the project's two equivalence legs prove at 24 entries. The hand-off
+LEF check leaves VDD and VSS out of its comparison with the DEF, because
+the abstract's supply ports are windows of the grid and not its straps.
+It reads only rectangles in the DEF's pins, which is all that this layout
+has.

@@ -107,4 +107,5 @@ r38     f098909      shift ECO     +39.2     0.0        +11.7     0         0   
 r38     f098909      sign-off      +35.5     0.0        +11.1     0         0      15,894
 r39     5b05a2b      shift ECO     +39.2     0.0        +11.7     0         0      16,022
 r40     d847bbe      sign-off      +35.5     0.0        +11.1     0         0      15,894
+r41     6f5f166      release       +35.5     0.0        +11.1     0         0      15,894
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
