@@ -190,7 +190,7 @@ registers of the interface document:
 2. Write 1 to ``BIST_CTRL.START``.
 3. Poll ``BIST_STATUS``. ``REFUSED`` means that the start found traffic or
    an enabled port; repeat from step 1. ``BUSY`` stays set while the march
-   runs, about 5,900 cycles of ``clk``.
+   runs, about 325 cycles of ``clk``.
 4. When ``DONE`` is set, ``FAIL`` holds one bit for each macro: bit
    16 + 2\ *q* is the low macro of queue *q*, bit 17 + 2\ *q* its high macro.
 5. Write ``PORT_EN`` back to enable the ports.

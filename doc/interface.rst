@@ -56,7 +56,8 @@ queue.
 ==================  ====  ======  =====  ============================================================
 Port                Dir   Width   Slot   Meaning
 ==================  ====  ======  =====  ============================================================
-``disp_valid``      in    6       1      slot valid
+``disp_valid``      in    6       1      slot valid. The other fields of a slot without it are
+                                         ignored.
 ``disp_queue``      in    18      3      target queue, 0 to 7
 ``disp_src0_tag``   in    48      8      source 0 tag
 ``disp_src1_tag``   in    48      8      source 1 tag
@@ -254,7 +255,9 @@ slow, in D1               if the tag's bit is set in the ready table at the star
                           D1
 either, in D1             not ready, whatever the table and bus show, when the tag
                           equals the valid destination of an older slot (lower slot
-                          number) of the same group, in any queue
+                          number) of the same group, in any queue. From D1 + 1 it
+                          wakes as in the array, so a slow source also takes the tag
+                          from the delayed copy of the D1 bus.
 ========================  ============================================================
 
 The ready table holds one bit for each tag and is all ones after a core
@@ -583,7 +586,8 @@ Case                                                                 Outcome
 ===================================================================  ============================================================
 two or more slots of one group name one queue                        The lowest-numbered slot is allocated. The others are
                                                                      dropped with their credits returned in the next cycle, and
-                                                                     ``SLOT_CONFLICT`` is set.
+                                                                     ``SLOT_CONFLICT`` is set, also when a flush kills the
+                                                                     slots.
 a slot names a queue with no free entry                              The slot is dropped without a credit and ``QUEUE_FULL`` is
                                                                      set. This happens only when the sender sent without a
                                                                      credit. An entry freed at the end of a cycle is free in the
@@ -592,11 +596,12 @@ both of the above in one queue                                       The lowest-
                                                                      (``QUEUE_FULL``), the others with their credits
                                                                      (``SLOT_CONFLICT``).
 a slot whose D1 falls while BIST is busy                             The slot is dropped with its credit returned in the next
-                                                                     cycle, and only ``BIST_DROP`` is set.
+                                                                     cycle, and ``BIST_DROP`` is set, with ``SLOT_CONFLICT``
+                                                                     where two or more slots of the group name one queue.
 a slot during a core reset                                           The slot is ignored. No credit is returned and nothing is
                                                                      counted.
-a source names the destination of an older slot of the same group    The source is not ready in D1 and waits for that producer's
-                                                                     broadcast.
+a source names the destination of an older slot of the same group    The source is not ready in D1, and wakes from D1 + 1 as
+                                                                     section 3.2 gives.
 a source names the destination of its own slot or of a younger slot  The source reads the table as it stood at the start of D1.
 two slots of one group have the same destination                     Both clear the bit. Rename never sends this.
 a destination clear and a broadcast of the same tag in one cycle     The bit ends clear. Entries that compare the tag on the bus
@@ -623,8 +628,10 @@ both sources absent                             The micro-op is ready in D1 and 
 a load tag and an ALU tag equal in one cycle    Both slots carry the tag. A dependent wakes once, the bit is
                                                 set once, and no order or error arises. The same holds for
                                                 two ``ld_`` lanes with one tag.
-a tag broadcast in the D1 cycle of a dependent  A fast source sees it on the live bus. A slow source sees it
-                                                on the delayed copy in the next cycle, in the array.
+a tag broadcast in the D1 cycle of a dependent  A fast source sees it on the live bus, unless it names the
+                                                destination of an older slot of the group (section 3.2). A
+                                                slow source sees it on the delayed copy in the next cycle,
+                                                in the array.
 ==============================================  ============================================================
 
 Select
@@ -759,6 +766,8 @@ a BIST start while ``BUSY``                                        It is ignored
 a BIST start during a core reset                                   The write ends with ``apb_pslverr`` 1 once the reset is
                                                                    seen, and the start is lost. Neither ``BUSY`` nor
                                                                    ``REFUSED`` is set.
+a BIST start whose window *w* + 2 to *w* + 4 reaches a core reset  It is lost, or sampled in *r* or later. Sampled in *r* or
+                                                                   *r* + 1, it is refused (section 6.1).
 an APB reset while BIST runs                                       The march goes on to its end. ``PORT_EN`` returns to 0xFF.
                                                                    At release 1.1 ``LIMIT`` returns to 0.
 a core reset while BIST runs                                       The march stops, and ``BIST_STATUS`` reads 0.
@@ -814,9 +823,10 @@ Cycles                    Behaviour
 The reset empties the queues, sets the ready table to all ones, clears the
 counters, the error bits and ``BIST_STATUS``, frees the divider and stops
 BIST. No micro-op presented before *r* is issued after *a* + 2. The APB
-registers keep their values, and the core sees ``PORT_EN`` again before
-*r* + 4. The sender shares ``rst_n`` and must ignore ``credit_count`` while it
-is in reset itself. Its counters must be at zero by *r* + 8.
+registers keep their values. The core takes every port as enabled from
+*a* + 3 and sees ``PORT_EN`` again from *r* + 2. The sender shares
+``rst_n`` and must ignore ``credit_count`` while it is in reset itself. Its
+counters must be at zero by *r* + 8.
 
 APB reset alone
 ---------------
@@ -839,12 +849,12 @@ outcome.
 ===================================  ============================================================
 Port                                 First access and outcome
 ===================================  ============================================================
-``disp_``                            a slot presented in *r* or later is processed. The first
-                                     credits appear in *r* + 8, and a slot may be presented in
-                                     the next cycle.
+``disp_``                            the first credits appear in *r* + 8, so the first slot is
+                                     presented in *r* + 9. No slot is sent before.
 ``ld_``, ``flush_``                  take effect from *r* on
-APB after an APB reset               a transfer whose setup phase is in *E* + 1 or later is
-                                     served normally. ``PORT_EN`` reads 0xFF.
+APB after an APB reset               a transfer whose setup phase is in *E* + 1 completes after
+                                     one wait state, and one from *E* + 2 on is served
+                                     normally. ``PORT_EN`` reads 0xFF.
 APB counter read after a core reset  served normally when its access phase starts 3 ``pclk``
                                      cycles or more after *r*, and returns the events since *r*
 ===================================  ============================================================
@@ -862,8 +872,9 @@ throttled before *r* + 5, and from *r* + 5 on the throttle follows
 *r* + 11 at the earliest, so every grant after the reset follows the
 register. A ``THROTTLE`` access during the core reset completes normally,
 and a limit written with *w*\ :sub:`s` before *r* governs from *r* + 5. A
-write with *w*\ :sub:`s` in *r* or later governs from its own window of
-section 4.4, and limit 0 governs until then.
+write under way in *r* (its setup phase ended in *r* or earlier,
+*w*\ :sub:`s` in *r* or later) governs from its own window of section 4.4,
+and limit 0 governs until then. A later write acts as in section 4.4.
 
 An APB reset alone returns ``LIMIT`` to 0 when ``presetn`` is sampled low at
 two edges or more (*E* ≥ *A* + 2), as section 2.9 requires. After a single
