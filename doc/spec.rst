@@ -314,14 +314,41 @@ BIST start          pclk to clk       toggle through a 2-flop synchronizer, seen
                                       pulse
 BIST status         clk to pclk       2-flop synchronizers, fail bits read only when done is set
 error bits          clk to pclk       2-flop synchronizers of sticky bits
-error clear         pclk to clk       toggle or handshake through 2-flop synchronizers
+error clear         pclk to clk       a toggle for each bit through a 2-flop synchronizer, seen
+                                      as a one-cycle pulse
 counter read        both              request and acknowledge, each through 2 flops, with the
-                                      snapshot held stable while the acknowledge crosses
+                                      snapshot loaded only while the acknowledge is low
 core reset state    clk to pclk       2-flop synchronizer, so that an APB read of core state
                                       during a core reset ends at once
 issue limit         pclk to clk       release 1.1, a 3-bit level loaded in every cycle in which a
                                       stable bit, through a 2-flop synchronizer, is set
+APB reset state     pclk to clk       2-flop synchronizer, so that the core ignores the toggle
+                                      edges that an APB reset makes
 ==================  ================  ============================================================
+
+Each toggle moves once for each write that it carries, so a write that
+follows another at once is never merged with it. A toggle's edges are two
+``pclk`` cycles apart or more, and its receiver makes one ``clk`` pulse of
+each. The APB reset returns every toggle to 0. The core ignores toggle edges
+while the synchronized APB reset is set and for three cycles after, which
+covers the toggles' own synchronizers, so an APB reset alone starts no march
+and clears no error. The receivers have no reset and follow their toggles
+through a core reset, so a start or clear that arrives then is consumed
+without effect.
+
+The counter read is a four-phase handshake that neither reset breaks. The
+request's synchronizer and the acknowledge have no reset, the snapshot loads
+only out of core reset while the acknowledge is low, and the acknowledge
+falls only after the request has, so the snapshot is steady whenever the
+APB side may take it. The counter select on ``pclk`` has no reset, so an APB
+reset during a read does not change it while the core may still load the
+snapshot.
+
+The ``pclk`` copies of core state (core reset state, BIST status and fail
+bits, error bits and the read acknowledge) are not reset by the APB reset.
+They follow the core through it, so the first transfer after an APB reset
+sees the core's true state. At power-up ``presetn`` acts for three ``pclk``
+edges or more while the core is in reset, which fills them first.
 
 Each reset is synchronized in its own domain by two flops, and the logic
 behind it uses synchronous reset, because ASAP7's scan flops have no

@@ -36,7 +36,7 @@ E24_TRIM_STAGE = grade_1g25/flow/grade_clock_trim.tcl
 E24_MAKE       = $(MAKE) --no-print-directory -C $(E24_TREE) ENTRIES=$(E24_ENTRIES) \
 	$(if $(filter 1,$(E24_CLOCK_TRIM)),ECO_EDITS=flow/$(notdir $(E24_TRIM_STAGE)))
 
-.PHONY: e24-src e24-synth e24-floorplan e24-place e24-cts e24-route e24-final e24-equiv e24-equiv-route \
+.PHONY: e24-src e24-crossing-cases e24-synth e24-floorplan e24-place e24-cts e24-route e24-final e24-equiv e24-equiv-route \
 	e24-check-entries e24-bumps e24-check-bumps e24-handoff e24-check-handoff-lef e24-port-timing e24-checks e24-bench \
 	e24-early e24-signoff
 
@@ -196,6 +196,24 @@ e24-checks:
 	$(MAKE) --no-print-directory e24-check-handoff-lef || status=1; \
 	$(E24_MAKE) check-handoff-sdc HANDOFF_RELEASE=1.0 || status=1; \
 	exit $$status
+
+# =============================================================================
+# Crossing cases
+# =============================================================================
+# The bench's cases of the APB crossings pass on the derivative's copy and
+# fail, each on its own case, on the same copy with the crossing patch taken
+# back out, which is release 1.3's RTL.
+E24_UNMENDED = $(E24_DIR)/unmended
+
+e24-crossing-cases: e24-src
+	rm -rf $(E24_UNMENDED)
+	mkdir -p $(E24_UNMENDED)
+	rsync -a --exclude /build $(E24_TREE)/ $(E24_UNMENDED)/
+	patch -d $(E24_UNMENDED) -R -p1 -s --no-backup-if-mismatch < $(E24)/02_crossings_rtl.patch
+	SIM_RUN='$(SIM_RUN)' tclsh tests/crossing_cases/crossing_cases.tcl -tree $(E24_TREE) -expect pass \
+		-work $(E24_DIR)/crossing_cases/mended
+	SIM_RUN='$(SIM_RUN)' tclsh tests/crossing_cases/crossing_cases.tcl -tree $(E24_UNMENDED) -expect fail \
+		-work $(E24_DIR)/crossing_cases/unmended
 
 # =============================================================================
 # Function and sign-off

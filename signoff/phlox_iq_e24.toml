@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
-# phlox_iq_e24.toml  Sign-off of release 1.3, the 24-entry derivative
+# phlox_iq_e24.toml  Sign-off of release 1.4, the 24-entry derivative
 # -----------------------------------------------------------------------------
-# Release 1.1's function with 24 entries a queue, synthesized and laid out
-# anew at 847 ps in an outline of its own. The targets are the derivative's
+# Release 1.1's function with 24 entries a queue and the control crossings of
+# release 1.4, synthesized and laid out anew at 847 ps in an outline of its
+# own. The targets are the derivative's
 # locked limits; the bump model is the derivative's own, generated from its
 # routed DEF, since the outline and so the bump array are its own.
 include  = ["signoff/phlox_iq_e24.limits.toml", "e24/bumps.toml"]
@@ -95,9 +96,21 @@ reason   = "the capture register loads the limit only while the synchronized sta
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_apb.read_request*", "u_control.u_apb.start_request*", "u_control.u_apb.clear_request*"]
-to     = ["u_control.u_read_request_sync.meta*", "u_control.u_start_request_sync.meta*", "u_control.u_clear_request_sync.meta*"]
-reason = "four-phase requests: each level stays set until its acknowledge returns through a synchronizer"
+from   = ["u_control.u_apb.read_request*"]
+to     = ["u_control.u_read_request_sync.meta*"]
+reason = "four-phase counter read request: the level stays set until its acknowledge returns through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb.start_toggle*", "u_control.u_apb.clear_toggle*"]
+to     = ["u_control.u_start_request_sync.meta*", "u_control.u_clear_request_sync.meta*"]
+reason = "toggles, one edge for each BIST start and each ERROR clear of a bit; edges of one toggle are two pclk cycles apart or more, and each becomes one clk pulse"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset_sync.release_sync*"]
+to     = ["u_control.u_apb_reset_core_sync.meta*"]
+reason = "the APB reset level, so that the core ignores the toggle edges that an APB reset makes"
 
 [[crossing]]
 scheme   = "qualified"
@@ -111,16 +124,16 @@ reason   = "the counter select is written before the read request rises and held
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_counters.read_ack*", "u_control.u_bist.start_ack*", "u_control.u_counters.clear_ack*"]
-to     = ["u_control.u_read_ack_sync.meta*", "u_control.u_start_ack_sync.meta*", "u_control.u_clear_ack_sync.meta*"]
-reason = "acknowledges of the four-phase requests, each a level that follows its request"
+from   = ["u_control.u_counters.read_ack*"]
+to     = ["u_control.u_read_ack_sync.meta*"]
+reason = "acknowledge of the four-phase counter read, a level that follows its request and is reset by neither reset"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_control.u_counters.snapshot*"]
 to       = ["u_control.u_apb.apb_prdata*"]
 gated_by = ["u_control.u_read_ack_sync.q*"]
-reason   = "the snapshot is loaded before the acknowledge rises and held until the request falls, and the read data takes it only on the synchronized acknowledge"
+reason   = "the snapshot loads only out of core reset and while the acknowledge is low, and the acknowledge falls only after the request has fallen, neither being reset, so the snapshot is steady whenever the read data takes it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
