@@ -14,6 +14,9 @@
 # The entry count reaches the copy's make only, on its command line, and from
 # there synthesis and equivalence.
 
+# The delivered layout is the derivative's, so a plain make builds it.
+.DEFAULT_GOAL  := e24-final
+
 E24            = e24
 E24_ENTRIES    = 24
 E24_DIR        = build/$(E24)

@@ -43,18 +43,8 @@ sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
-# The function checks of the three releases run beside the layout steps, each
-# in a process of its own, and are counted when they end.
-eco_signoff_step() {
-    local SIGNOFF_CONFIG=signoff/phlox_iq_throttle.toml
-    signoff_step "$@"
-}
-
-grade_signoff_step() {
-    local SIGNOFF_CONFIG=signoff/phlox_iq_1g25.toml
-    signoff_step "$@"
-}
-
+# The function checks run beside the layout steps, in a process of their own,
+# and are counted when they end.
 e24_signoff_step() {
     local SIGNOFF_CONFIG=signoff/phlox_iq_e24.toml
     signoff_step "$@"
@@ -83,24 +73,20 @@ collect() {
 }
 
 # =============================================================================
-# Function: lock, design, bench, coverage, mutants of all four configurations
+# Function: lock, design, bench, coverage, mutants and the crossing cases
 # =============================================================================
-step eco_source   make throttle-src
-step grade_source make grade-src
+# Releases 1.0 to 1.3 are superseded, so only the delivered configuration,
+# release 1.4, is checked.
 step e24_source   make e24-src
-background function       signoff_step build/ci/signoff_function -j 4 --only lock,design,bench,coverage,mutants
-background eco_function   eco_signoff_step build/ci/signoff_eco_function -j 4 --only lock,design,bench,coverage,mutants
-background grade_function grade_signoff_step build/ci/signoff_grade_function -j 4 --only lock,design,bench,coverage,mutants
 background e24_function   e24_signoff_step build/ci/signoff_e24_function -j 4 --only lock,design,bench,coverage,mutants
+step e24_crossing make e24-crossing-cases
 
 # =============================================================================
-# Release 1.3: the 24-entry derivative's layout at full size through routing
+# Release 1.4: the 24-entry derivative's layout at full size through routing
 # =============================================================================
-# The derivative is the layout whose inputs change. Release 1.0's flow,
-# release 1.1's ECO stage and release 1.2's flow are left to make signoff,
-# make throttle-signoff, make grade-signoff and make release-rebuild-check,
-# since their sources are locked and the layouts together do not fit in CI's
-# 30 minutes. The entry check fails unless synthesis took 24 entries a queue.
+# Release 1.0's flow runs only through its floorplan, whose pins the
+# derivative keeps. The entry check fails unless synthesis took 24 entries a
+# queue.
 step e24_flow       make -j1 e24-route
 step e24_entries    make e24-check-entries
 step e24_gate       tclsh scripts/flow_gate.tcl build/e24/flow/eco signoff/pending
