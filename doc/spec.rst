@@ -322,17 +322,19 @@ core reset state    clk to pclk       2-flop synchronizer, so that an APB read o
                                       during a core reset ends at once
 issue limit         pclk to clk       release 1.1, a 3-bit level loaded in every cycle in which a
                                       stable bit, through a 2-flop synchronizer, is set
-APB reset state     pclk to clk       2-flop synchronizer, so that the core ignores the toggle
+toggle reset        pclk to clk       2-flop synchronizer, so that the core ignores the toggle
                                       edges that an APB reset makes
 ==================  ================  ============================================================
 
 Each toggle moves once for each write that it carries, so a write that
 follows another at once is never merged with it. A toggle's edges are two
 ``pclk`` cycles apart or more, and its receiver makes one ``clk`` pulse of
-each. The APB reset returns every toggle to 0. The core ignores toggle edges
-while the synchronized APB reset is set and for three cycles after, which
-covers the toggles' own synchronizers, so an APB reset alone starts no march
-and clears no error. The receivers have no reset and follow their toggles
+each. The toggles have a reset of their own, the APB reset delayed by one
+``pclk`` edge, which returns them to 0. The core ignores toggle edges while
+that reset, synchronized to ``clk``, is set and for three cycles after,
+which covers the toggles' own synchronizers. A write whose access phase ends
+at the edge where the APB reset starts therefore reaches the core first,
+and an APB reset alone starts no march and clears no error. The receivers have no reset and follow their toggles
 through a core reset, so a start or clear that arrives then is consumed
 without effect.
 

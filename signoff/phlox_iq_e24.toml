@@ -108,9 +108,9 @@ reason = "toggles, one edge for each BIST start and each ERROR clear of a bit; e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_reset_sync.release_sync*"]
+from   = ["u_control.u_apb.toggle_reset*"]
 to     = ["u_control.u_apb_reset_core_sync.meta*"]
-reason = "the APB reset level, so that the core ignores the toggle edges that an APB reset makes"
+reason = "the toggles' own reset, the APB reset delayed by one pclk edge, so that the core ignores the toggle edges that it makes"
 
 [[crossing]]
 scheme   = "qualified"
