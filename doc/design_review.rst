@@ -378,4 +378,47 @@ H5    The plan put the rise of the        lesser    The clock window check gates
 ====  ==================================  ========  ================================  ==============================
 
 
+
+Review of the control crossings (release 1.4)
+=============================================
+
+The change of the control crossings for release 1.4 (specification,
+section 20) was reviewed once against the requirements, the interface and
+the specification, with the RTL before and after the change open to
+reading and small four-state harnesses of the control block run at nine
+phases of ``clk`` against ``pclk``. The review found one serious case and
+two lesser ones. Back-to-back clears and starts, APB resets of one to five
+edges with the toggles at 1, the first write after a reset, the counter
+read through either reset, power-up with the shortest reset sequence, and
+every window of the interface's crossing table were worked through and
+found right.
+
+====  ==================================  ========  ================================  ==============================
+ID    Failing case                        Severity  Fix, or reason for none           Covered by
+====  ==================================  ========  ================================  ==============================
+K1    A ``BIST_CTRL`` or ``ERROR`` write  serious   The toggles have a reset of       the bench's apb_reset run (a
+      whose access phase ends at the                their own, the APB reset delayed  clear ending at the edge ending
+      edge ending *A* + 1 completes with            by one ``pclk`` edge, and the     *A* + 1, which failed on the
+      ``apb_pslverr`` 0, but its toggle             core's hold comes from it, so     first form of the change), the
+      edge reached the core together                the write's edge leads the hold   review harness at nine phases,
+      with the synchronized APB reset               by a ``pclk`` cycle.              and the sign-off's bench in
+      and was masked, so the start or                                                 runs r43 and r44
+      clear was lost. Release 1.3 acts
+      on it, and the reset is active
+      only from *A* + 2.
+K2    Two ``THROTTLE`` writes back to     lesser    None in the design. The           the bench's THROTTLE pair in
+      back still leave the first limit              interface allows it (section      the apb and throttle_write
+      never governing.                              5.6), and the crossing of         runs, which accepts either
+                                                    ``LIMIT`` is unchanged.           outcome and fails a late start
+K3    A transfer whose access phase       lesser    None. The behaviour is release    listed as a known limitation
+      starts in *A* + 1 sees                        1.0's, outside this change, and   (integration notes, section 9)
+      ``apb_pready`` high in *A* + 2                the interface already lets a
+      and completes while the APB                   write in flight when the reset
+      reset is active, with no effect.              starts take effect or not.
+      Section 6.2 of the interface says
+      that ``apb_pready`` is low from
+      *A* + 2.
+====  ==================================  ========  ================================  ==============================
+
+
 The layout runs named in the tables are recorded in runs/.

@@ -228,6 +228,11 @@ The block is signed off (run r17). Its figures rest on the following.
   runs.
 - The SRAMs' read clocks run in every cycle, also in queues that issue
   nothing, because the read enable comes too late for a clock gate.
+- A transfer whose access phase starts in *A* + 1 of an APB reset
+  (interface, section 6.2) can end in *A* + 2, while the reset is active,
+  with ``apb_pready`` set and ``apb_pslverr`` 0, and then has no effect.
+  Software must not count on a transfer that overlaps the start of an APB
+  reset.
 
 10. Release 1.1
 ===============
