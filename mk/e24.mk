@@ -151,10 +151,10 @@ e24-check-bumps: e24-src
 # =============================================================================
 # The copy writes its views as its own release (the branch of release 1.0 in
 # its Makefile, which reads the copy's layout and constraints), into
-# build/e24/handoff_1.0; build/handoff_1.3 links to them.
+# build/e24/handoff_1.0; build/handoff_1.4 links to them.
 e24-handoff: e24-final
 	$(E24_MAKE) handoff HANDOFF_RELEASE=1.0
-	ln -sfn $(E24)/handoff_1.0 build/handoff_1.3
+	ln -sfn $(E24)/handoff_1.0 build/handoff_1.4
 
 # The derivative's abstract against the pins of its routed DEF, shape for
 # shape, and its pins' edges and order against release 1.0's floorplan DEF,
