@@ -7,21 +7,19 @@
 Phlox-IQ integration notes
 ==============================
 
-Phlox-IQ is delivered as one hardened block, ``phlox_iq``, with the views
-that ``make handoff`` writes. This note gives what the core's integrator
-needs beyond the interface document, *Phlox-IQ interface*. Release 1.0 is
-signed off: the whole sign-off run of its final layout (run r17) ended
-SIGNOFF PASS, and section 9 lists what its figures rest on. Release 1.1
-adds the issue throttle as a functional ECO on that layout, and section 10
-is its release note. ``make handoff`` writes release 1.1's views into
-``build/handoff``, and ``make handoff HANDOFF_RELEASE=1.0`` writes release
-1.0's into ``build/handoff_1.0``. Sections 1 to 9 describe release 1.0 and
-hold for release 1.1 where section 10 names no difference. Release 1.2 is
-the 1.25 GHz grade, release 1.1's function laid out again at 800 ps for the
-same slot; section 11 is its release note, and ``make grade-handoff`` writes
-its views, to which ``build/handoff_1.2`` links. Release 1.3 is the
-24-entry derivative in an outline of its own, signed off with its own
-views; section 12 is its release note.
+Phlox-IQ is delivered as one hardened block, ``phlox_iq``. The delivered
+configuration is release 1.4, the 24-entry derivative with its control
+crossings mended, whose views ``make e24-handoff`` writes; section 13 is its
+release note and section 12 the derivative's, on which it builds. This note
+gives what the core's integrator needs beyond the interface document,
+*Phlox-IQ interface*. Sections 1 to 9 describe release 1.0 and hold for
+the later releases where their notes name no difference. Releases 1.0 to
+1.3 are superseded, since each breaks the interface in the four crossing
+cases of section 13: release 1.0 (run r17), release 1.1 with the issue
+throttle as a functional ECO (section 10), release 1.2, the 1.25 GHz grade
+(section 11), and release 1.3, the 24-entry derivative (section 12). Their
+views are written by ``make handoff``, ``make grade-handoff`` and ``make e24-handoff`` at commit
+6f5f166.
 
 1. Views
 ========
@@ -215,7 +213,8 @@ on the macro's west edge on M4, supply bars on M4 across the macro.
 9. Known limitations
 ====================
 
-The block is signed off (run r17). Its figures rest on the following.
+Release 1.0's figures rest on the following, and the later releases' on
+the same kinds of estimate.
 
 - The timing models and every figure that involves the SRAMs rest on the
   macro's typical view, and the SRAMs' power on its Liberty's clock pin
@@ -417,11 +416,11 @@ interface, the BIST and the SRAM replacement.
 Release 1.3 is release 1.1's function with 24 entries a queue at 847 ps,
 for a core variant with a larger out-of-order window (*Phlox-IQ
 Specification*, section 19). It is laid out anew in an outline of its own,
-so it is not a drop-in for the slot of releases 1.0 to 1.2. The derivative
-is signed off: the whole sign-off of its final layout with ``--record``
-(run r40) and the release run from a clean checkout (run r41) both ended
-SIGNOFF PASS. ``make e24-handoff`` writes its views into
-``build/e24/handoff_1.0``, to which ``build/handoff_1.3`` links.
+so it is not a drop-in for the slot of releases 1.0 to 1.2. It was signed
+off by its release run from a clean checkout (run r41, SIGNOFF PASS); its
+record run (run r40) passed 28 checks and failed on a stale pending row
+alone. It is superseded by release 1.4 (section 13), which keeps its slot,
+pins and bumps.
 
 The views are the set of section 1, written from the final database of the
 release run's clean checkout, commit 6f5f166, whose final DEF equals
@@ -585,3 +584,114 @@ The core's integration differs from release 1.1's in the following.
 Everything else is as in release 1.1: the register map but ``ID``, the
 throttle and its guarantees, the reset rules, the scan interface, the BIST
 sequence and the SRAM replacement with the same cell and pins.
+
+13. Release 1.4, the control crossings
+======================================
+
+Release 1.4 is the delivered configuration. It is release 1.3 with the
+clock crossings of the APB control mended (*Phlox-IQ Specification*,
+section 20), and it meets *Phlox-IQ Interface* as written in the four cases
+that releases 1.0 to 1.3 break: a second ``ERROR`` clear of one bit or a
+second BIST start written within one idle ``pclk`` cycle of the first is
+acted on, the first transfers after an APB reset alone see the core's true
+``BIST_STATUS`` and ``ERROR``, a transfer to a core register during a core
+reset ends with the error also right after an APB reset, and a counter
+read never takes a snapshot while it changes. It is a drop-in for release
+1.3's slot: the outline, the pins (the routed DEF's ``PINS`` section is
+release 1.3's byte for byte), the bump array and the register map are
+release 1.3's, and ``ID`` still reads 0x5048_1802. It is signed off: the
+whole sign-off with ``--record`` (run r43) and the release run from a clean
+checkout (run r44) both ended SIGNOFF PASS. ``make
+e24-handoff`` writes its views into ``build/e24/handoff_1.0``, to which
+``build/handoff_1.4`` links.
+
+The views are the set of section 1, written from the final database of the
+release run's clean checkout, commit 90ab319, whose final DEF equals that of
+runs r42 and r43 (MD5 57bb1731...). Each timing model and SPEF comes from a
+session of its own with one corner loaded, from the functional constraints
+at 847 ps without the driving cells. Every view but the LEF and the bump
+pins is new, because the layout was made again from synthesis.
+
+The changes that reach the integrator are listed below.
+
+==========================  ==================================================
+Item                        Release 1.4 against release 1.3
+==========================  ==================================================
+``ERROR`` clears, BIST      every write acts, however close to the one
+starts                      before it, within the windows of interface 4.4
+status after an APB reset   true from the first transfer served
+error during a core reset   also right after an APB reset
+counter read across a core  the snapshot or the error, never a mixed word
+reset
+outline, LEF, pins, bumps   unchanged
+register map, ``ID``        unchanged, 0x5048_1802
+latency, throughput,        unchanged
+throttle
+scan                        16 chains of 886 and 887 flops; the 107 ``pclk``
+                            flops lead chain 13; the chain order is new
+clock window                321.9 to 361.2 ps at SS, mean 341.0 ps, 24.0 ps
+                            earlier than release 1.3's
+power and drop              151.3 mW in the power-virus window; drop 1.61%
+                            VDD, 2.23% VSS
+==========================  ==================================================
+
+The port timing of release 1.4's own SS and FF models (``make
+e24-port-timing``, from the views of run r43) is given below, computed as
+in section 4 at release 1.0's budgets. The mean clock arrival at the
+registers in each model's session is 319.1 ps for ``clk`` and 85.6 ps for
+``pclk`` at SS, and 200.2 ps and 54.0 ps at FF.
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 85.6, disp_pred_last    417.3        +77.3
+                              [3]
+load tags, input  465         setup -92.3, ld_tag[11]       595.2        +130.2
+flush, input      425         setup 11.2, flush_rob[4]      491.7        +66.7
+credits, output   340         638.0, credit_count[3]        471.2        +131.2
+issue, output     380         626.4, iss_valid[0]           483.4        +103.4
+training, output  425         596.0, train_rob[36]          515.3        +90.3
+APB, input        5,000       setup 767.5, apb_paddr[5]     9,121.9      +4,121.9
+APB, output       5,000       258.7, apb_prdata[2]          9,789.0      +4,789.0
+================  ==========  ============================  ===========  ==========
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at FF, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 24.4, disp_pred_last    597.4        +257.4
+                              [3]
+load tags, input  465         setup -88.6, ld_tag[1]        710.4        +245.4
+flush, input      425         setup 7.9, flush_rob[5]       613.9        +188.9
+credits, output   340         355.5, credit_count[15]       648.9        +308.9
+issue, output     380         369.3, iss_valid[2]           634.4        +254.4
+training, output  425         377.3, train_rob[36]          626.0        +201.0
+APB, input        5,000       setup 364.2, apb_paddr[5]     9,556.8      +4,556.8
+APB, output       5,000       134.0, apb_prdata[2]          9,888.3      +4,888.3
+================  ==========  ============================  ===========  ==========
+
+Setup is judged at SS, where every port group keeps 66.7 ps or more. Hold
+against a minimum input delay of 0, with 8 ps of uncertainty, is given
+below for both models.
+
+================  ==================================  ==================================
+Input group       SS model, worst pin                 FF model, worst pin
+================  ==================================  ==================================
+dispatch          +26.5 ps, ``disp_payload[175]``     +20.5 ps, ``disp_payload[175]``
+flush             +73.6 ps, ``flush_rob[6]``          +39.8 ps, ``flush_rob[3]``
+load tags         +87.2 ps, ``ld_tag[3]``             +35.0 ps, ``ld_tag[16]``
+APB               +40.2 ps, ``apb_pwdata[4]``         +14.2 ps, ``apb_pwdata[4]``
+================  ==================================  ==================================
+
+``clk`` reaches every register and SRAM clock pin 321.9 to 361.2 ps after
+its pin at SS, mean 341.0 ps and skew 39.3 ps (the project's clock window
+check, run r43), 24.0 ps earlier on average than release 1.3's 365.0 ps.
+The earliest pin is 1.9 ps inside the specification's 320 ps. ``pclk``
+reaches its 108 registers 108.9 to 118.0 ps after its pin. Hold at FF
+inside the block is +12.2 ps (run r43). These are the margins that later
+changes must not spend, in place of release 1.3's.
+
+The core's integration is release 1.3's (section 12), with these views,
+except that the core's clock tree must balance the block's ``clk`` pin
+against a mean insertion of 341.0 ps instead of 365.0 ps. Firmware may
+write ``ERROR`` and ``BIST_CTRL`` back to back.
+

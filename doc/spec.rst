@@ -29,7 +29,9 @@ over APB that keeps a rotating set of ports from granting (section 16).
 Release 1.2 is a 1.25 GHz grade of release 1.1, laid out again at 800 ps
 for the same slot (section 18). Release 1.3 is release 1.1's function with
 24 entries in each queue, laid out anew in an outline of its own
-(section 19).
+(section 19). Release 1.4, the delivered configuration, is release 1.3 with
+the clock crossings of the APB control mended (section 20); releases 1.0 to
+1.3 are superseded.
 
 The block's size parameter and the widths that follow from it are listed
 below.
@@ -1903,7 +1905,8 @@ the derivative: the block's mean insertion is 365.0 ps against release
 Sign-off
 --------
 
-The derivative is signed off. Its final layout is run r38's, rebuilt from
+Release 1.3 was signed off and is superseded by release 1.4 (section 20).
+Its final layout is run r38's, rebuilt from
 clean checkouts with the same final DEF (MD5 025e7894...) in runs r39 to
 r41. Equivalence proves the synthesized netlist equal to release 1.1's RTL
 elaborated at 24 entries and the final netlist equal to the synthesized
@@ -1939,3 +1942,149 @@ Frozen, antenna, rebuilt, levels and faults do not apply. The sign-off's
 ``rtl`` check rests 40 of 45,421 compare points, the credit counters, on
 random cycles, and the project's two equivalence legs prove them. Every
 project check passed after the release run (README, section 7).
+
+The derivative with mended control crossings (release 1.4)
+==========================================================
+
+Release 1.4 is the delivered configuration. It is release 1.3 with the
+control crossings described in the clocks and resets section: BIST starts
+and ``ERROR`` clears cross as toggles, the ``pclk`` copies of core state
+are not reset by the APB reset, and the counter read's handshake is reset
+by neither reset. The function at the ports is release 1.3's, and the
+*Phlox-IQ Interface* holds as written. Releases 1.0 to 1.3 break it in four
+cases, which release 1.4 meets:
+
+- a second ``ERROR`` clear of one bit, written within one idle ``pclk``
+  cycle of the first, is lost (interface, sections 4.2 and 4.4);
+- a second BIST start written as soon after a refused one is lost
+  (section 4.4);
+- after an APB reset alone, ``BIST_STATUS`` and ``ERROR`` read 0 in
+  transfers set up in *E* + 1 to *E* + 3, and a transfer to a core register
+  during a core reset just after an APB reset ends without the error
+  (sections 3.7 and 6.2);
+- the core reset clears the counter snapshot while the APB side may still
+  take it, so a read can return a mixed word (section 5.6).
+
+Changes
+-------
+
+The change is a patch to the control RTL in the derivative's copy, with
+one line added to the shift constraints. The derivative's outline, pins,
+bump array, settings and functional constraints are release 1.3's, and
+release 1.3's own RTL patch (the entry count) stays. The registers that
+change are listed below by their instances in the flat netlist.
+
+====================================================  =====  ====  ==========================================
+Instance                                              Clock  Bits  Change
+====================================================  =====  ====  ==========================================
+``u_control.u_apb.start_toggle``, ``clear_toggle``    pclk   4     toggles, reset by ``toggle_reset``,
+                                                                   replace the request levels
+``u_control.u_apb.toggle_reset``                      pclk   1     new, the APB reset delayed by one edge
+``u_control.u_apb.read_select``                       pclk   4     no longer reset
+``u_control.u_start_request_sync``,                   clk    12    toggle receivers (``meta``, ``q``,
+``u_clear_request_sync``                                           ``seen``), no reset
+``u_control.u_apb_reset_core_sync``, its trail         clk    5     new, hold of the toggle receivers
+``u_control.u_read_request_sync``                     clk    2     no longer reset
+``u_control.u_counters.read_ack``, ``snapshot``       clk    33    no reset, snapshot loads out of reset
+``u_control.u_core_reset_apb_sync``,                  pclk   48    no longer reset by the APB reset
+``u_read_ack_sync``, ``u_bist_state_sync``,
+``u_bist_fail_sync``, ``u_error_sync``
+``u_control.u_start_ack_sync``, ``u_clear_ack_sync``  pclk   8     removed with the acknowledges
+``u_control.u_bist.start_ack``,                       clk    4     removed
+``u_control.u_counters.clear_ack``
+====================================================  =====  ====  ==========================================
+
+Layout
+------
+
+The derivative was laid out again from synthesis with the committed
+settings (run r42). Synthesis gave 94,866 cells with 14,183 registers,
+against release 1.3's 93,502 and 14,185. The difference is synthesis's own
+choice and not the control change: release 1.3's RTL synthesized again in
+the same copy gave 93,518 cells, and the first form of the change 93,022.
+The flow's worst setup path is a flush input, as in release 1.3, at +22.0
+ps against +39.2 ps, because the new netlist moved the placement and with
+it the flush and dispatch input paths. The figures of the final layout are
+listed below.
+
+================================================  ==============  ==============
+Figure                                            Release 1.3     Release 1.4
+================================================  ==============  ==============
+cells after synthesis                             93,502          94,866
+registers                                         14,185          14,183
+routed cell area (um²)                            15,894.3        15,831.6
+wire length (um)                                  962,226         989,069
+setup, flow (ps)                                  +39.2           +22.0
+setup at SS, sign-off (ps)                        +35.5           +20.7
+hold at FF, sign-off (ps)                         +11.1           +12.2
+``clk`` pins at SS (ps)                           353.2 to 374.5  321.9 to 361.2
+``clk`` skew, clock window check (ps)             21.4            39.3
+SLVT share                                        16.05%          15.56%
+power-virus power (mW)                            150.5           151.3
+static drop, VDD and VSS                          1.61%, 2.20%    1.61%, 2.23%
+================================================  ==============  ==============
+
+The release 1.3 column is runs r38 and r40, the release 1.4 column runs
+r42 and r43. The clock tree was built by release 1.3's settings on the new
+placement and came out about 24 ps earlier on average (mean 341.0 ps
+against 365.0 ps), near release 1.0's 341.4 ps.
+
+Margins
+-------
+
+The margins of release 1.3 are measured again on release 1.4's layout.
+
+==============================================  ================  ===================  ==========
+Margin                                          Limit             Measured             Run
+==============================================  ================  ===================  ==========
+earliest ``clk`` pin at SS                      320 ps            321.9 ps, 1.9 ps     r43
+                                                                  inside
+latest ``clk`` pin at SS                        380 ps            361.2 ps, 18.8 ps    r43
+                                                                  inside
+hold at FF inside the block                     slack at least 0  +12.2 ps             r43
+static drop, VSS                                at most 2.4%      2.23%                r43
+dispatch input hold, SS model                   slack at least 0  +26.5 ps             r43
+dispatch input hold, FF model                   slack at least 0  +20.5 ps             r43
+==============================================  ================  ===================  ==========
+
+The earliest clock pin is now the thinnest margin, where in release 1.3 it
+was the latest. The core's clock tree must balance the block's ``clk`` pin
+against a mean insertion of 341.0 ps, 24.0 ps less than release 1.3's
+(integration notes, section 13). Later changes of the derivative must not
+spend these margins.
+
+Sign-off
+--------
+
+Release 1.4 is signed off. Its final layout is run r42's, rebuilt from
+clean checkouts with the same final DEF (MD5 57bb1731...) in runs r43 and
+r44. Equivalence proves the synthesized netlist equal to the copy's RTL
+elaborated at 24 entries and the final netlist equal to the synthesized
+one (runs r42 to r44). The whole sign-off of the final layout with
+``--record`` (run r43) wrote release 1.4's rows of ``runs/signoff.csv``,
+and the release run from a clean checkout (run r44) judged the release bars
+against them. Their results are listed below.
+
+==============================================  ================  ================  ================
+Figure                                          Target            Run r43, record   Run r44, release
+==============================================  ================  ================  ================
+verdict                                         SIGNOFF PASS      PASS              PASS
+checks passed                                   every check       28 of 28 judged   29 of 29 judged
+setup, functional mode, SS                      slack at least 0  +20.7 ps          +20.7 ps
+hold, FF                                        slack at least 0  +12.2 ps          +12.2 ps
+power-virus power                               n/a               151.3 mW          151.3 mW
+static drop, VDD and VSS                        at most 2.4%      1.61%, 2.23%      1.61%, 2.23%
+die area                                        29,262.0 to       29,262.6 um²      29,262.6 um²
+                                                29,264.5 um²
+mutants caught                                  26 of 30, 14 of   28 of 30, 19 of   29 of 30, 19 of
+                                                20                20                20
+record                                          within bounds     rows written      19 of 19
+==============================================  ================  ================  ================
+
+Run r43's mutant draw left mutant 4 alive (``|apb_reset_trail`` stuck at 0
+in the toggles' hold). The bench then gained an APB reset of one low edge
+with the clear toggles set, which fails on that mutant, before the release
+run. Frozen, antenna, rebuilt, levels and faults do not apply. The
+sign-off's ``rtl`` check rests 40 of 45,415 compare points, the credit
+counters, on random cycles, and the project's two equivalence legs prove
+them.

@@ -411,3 +411,93 @@ LEF check leaves VDD and VSS out of its comparison with the DEF, because
 the abstract's supply ports are windows of the grid and not its straps.
 It reads only rectangles in the DEF's pins, which is all that this layout
 has.
+
+7. Release 1.4, the control crossings
+=====================================
+
+Release 1.4 is the derivative with its control crossings mended
+(*Phlox-IQ Specification*, section 20). The locked bench and model stay as
+they are. Its cases of the crossings are a patch to the bench in the
+derivative's copy, listed below. Each is a case of *Phlox-IQ Interface*
+that release 1.3's RTL breaks.
+
+===========  ============================================  ==========================================
+Run          Case                                          Checked
+===========  ============================================  ==========================================
+apb          two ``ERROR`` writes of 0x2 with 0 and 1      ``ERROR`` reads 0 in reads whose access
+             idle ``pclk`` cycles between them, a new      phase starts 4, 7 and 10 ``pclk`` cycles
+             ``SLOT_CONFLICT`` set between the clears      after the second write
+bist         a refused start, a flush that frees the       the second start is accepted: ``BUSY``,
+             entry, and a second start with 0 and 1 idle   then ``DONE`` with the expected fail bits
+             cycles after the first
+apb_reset    an APB reset alone of 2 to 5 low edges        ``BIST_STATUS`` (``DONE``) and ``ERROR``
+             after a march and a slot conflict, then one   (``SLOT_CONFLICT``) read true with
+             read set up in *E* + 1 to *E* + 4             ``apb_pslverr`` 0 from *E* + 1 on
+apb_reset    an ``ERROR`` clear whose access phase ends    the clear takes effect
+             at the edge before an APB reset acts
+apb_reset    an APB reset of one low edge with the clear   ``ERROR`` still reads 0x2
+             toggles set and ``SLOT_CONFLICT`` set
+core_reset   an APB reset during a core reset, then a      each ends with ``apb_pslverr`` 1 and a
+             ``BIST_STATUS`` read and ``BIST_CTRL`` and    read with data 0; no trace after the core
+             ``ERROR`` writes set up in *E* + 1 and        reset
+             *E* + 2
+apb          two ``THROTTLE`` writes with 0 and 1 idle     each limit governs within its own window,
+             cycles between them, also in the              or the first never when the second's
+             ``throttle_write`` run                        setup phase follows at once (section 5.6)
+===========  ============================================  ==========================================
+
+``make e24-crossing-cases`` runs the apb, bist, apb_reset and core_reset
+runs with the simulator on the derivative's copy, where each must end
+BENCH PASS, and on the same copy with the crossing patch taken back out,
+which is release 1.3's RTL, where each must end BENCH FAIL on its own case.
+On release 1.3's RTL the second clear and the second start are lost, reads
+set up in *E* + 1 to *E* + 3 return 0, and every transfer during the core
+reset ends without the error (run r42). The check itself was seen to fail
+both ways, with ``-expect fail`` on the mended copy and ``-expect pass`` on
+release 1.3's. CI runs it.
+
+The sign-off's function results on release 1.4's final layout (run r43)
+are given below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+lock                         3 of 3 items passed
+bench                        16 of 16 items passed at 847 ps, every run BENCH PASS
+coverage                     passed: 100% of lines and branches (90% needed)
+mutants                      passed: 28 of 30 caught over all modules and 19 of 20
+                             in control logic. Survivors: mutant 4
+                             (``|apb_reset_trail`` stuck at 0 in the toggles'
+                             hold), which a later case kills, and mutants 15 and
+                             94, release 1.3's two survivors of section 3 under
+                             new numbers
+gatesim                      24 of 24 items passed, on the synthesized and the final
+                             netlist
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 141,
+                             ``virus_end_ns`` 211, 1,711 cycles
+===========================  ========================================================
+
+Mutant 4 holds the toggle receivers only while the core sees the toggles'
+reset, without the three trailing cycles. It changes a port only after an
+APB reset of a single low edge, when the toggles return to 0 at the edge at
+which their reset ends and both reach the core together. The apb_reset run
+then gained that case: with the clear toggles set and ``SLOT_CONFLICT``
+set, an APB reset of one low edge must leave ``ERROR`` at 0x2. It fails on
+the mutated RTL and passes on release 1.4's. The apb_reset run also holds a
+clear whose access phase ends at the edge before an APB reset acts, which
+must take effect (review table, K1). The release run (run r44) judged the
+bench with both cases.
+
+Known weaknesses of these cases are as follows. The second conflict of the
+clear case falls at one point only (D1 in *w* + 7). The refusal of the
+first start is seen only through the final status, since back-to-back
+writes leave no room for a read between them. Each register of the APB
+reset case meets every count of low edges from 2 to 5, but each setup
+offset meets only two of them, and the wait state of a transfer set up in
+*E* + 1 is not checked. In the core reset case ``apb_prdata`` is checked on
+reads alone, and the core reset starts 5 ``pclk`` cycles before the first
+APB reset and ends 7 after the last transfer, so the cycles in which either
+outcome is allowed are not reached. The crossings check of the sign-off
+judges the crossings' structure; that each toggle's edges are two ``pclk``
+cycles apart, and the snapshot steady when it is taken, rests on the bench
+and on the reasoning of the specification, section 20.

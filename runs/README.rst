@@ -53,6 +53,13 @@ which wrote its rows of ``runs/signoff.csv`` and failed on the stale
 pending record row alone. Run r41 is its release run from a clean
 checkout.
 
+Runs r42 on are those of release 1.4, the derivative with its control
+crossings mended. Run r42 is its layout in the working tree, after earlier
+forms of the change that its record lists; its row gives the flow's slack
+of the shift ECO. Run r43 is its whole sign-off with ``--record`` from a
+clean checkout, on the same DEF, and run r44 its release run from a clean
+checkout.
+
 Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
 routed database. Runs r19 to r21 were the first ECO runs, on
 uncommitted stages, of which only some figures were noted (one record for
@@ -108,4 +115,7 @@ r38     f098909      sign-off      +35.5     0.0        +11.1     0         0   
 r39     5b05a2b      shift ECO     +39.2     0.0        +11.7     0         0      16,022
 r40     d847bbe      sign-off      +35.5     0.0        +11.1     0         0      15,894
 r41     6f5f166      release       +35.5     0.0        +11.1     0         0      15,894
+r42     44e3847      shift ECO     +22.0     0.0        +12.1     0         0      15,960
+r43     d924312      sign-off      +20.7     0.0        +12.2     0         0      15,832
+r44     90ab319      release       +20.7     0.0        +12.2     0         0      15,832
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
