@@ -66,7 +66,7 @@ change (review table, K1) showed that a write ending at the edge ending
    PASS  equiv        6 of 6 items passed
    PASS  slack        36 of 36 items passed
    figures: ... synth_cells=94866 setup_slack_ns=0.020747 hold_slack_ns=0.012207
-   eqcheck ... Verdict: EQUIVALENT (exit 0)   (both legs)
+   equivalence, both legs: EQUIVALENT (exit 0)
 
 Synthesis gave 94,866 cells against release 1.3's 93,502, which is
 synthesis's own choice: release 1.3's RTL synthesized again in the same
