@@ -179,7 +179,10 @@ E1    ``LIMIT`` crossed as a write        serious   ``LIMIT`` crosses as a level
       keeps throttling at 5. A write                clears the register, and it       third limit)
       during a core reset is lost.                  holds ``LIMIT`` again from *r* +
                                                     3, before the first possible
-                                                    grant.
+                                                    grant, unless a ``THROTTLE``
+                                                    write is under way in *r*. The
+                                                    register then holds 0 until
+                                                    that write's window.
 E2    Copying the fan-in cones of         serious   The patch point is each queue's   the ECO's run record (cells
       changed registers. The port enable            enable net, cut at the queue's    added, removed and resized,
       reaches select only through the               input and passed through one new  none in the select logic),

@@ -868,9 +868,10 @@ cycle terms of sections 6.1 and 6.2.
 A core reset alone keeps ``LIMIT`` and restarts the phase, so that
 phase(*r*) is 0. The core holds limit 0 until *r* + 2, so no port is
 throttled before *r* + 5, and from *r* + 5 on the throttle follows
-``LIMIT``. A sender that keeps to its credits has its first grant in
-*r* + 11 at the earliest, so every grant after the reset follows the
-register. A ``THROTTLE`` access during the core reset completes normally,
+``LIMIT``, unless a ``THROTTLE`` write is under way in *r* (below). A sender
+that keeps to its credits has its first grant in *r* + 11 at the earliest,
+so every grant after the reset follows the register, except in that case.
+A ``THROTTLE`` access during the core reset completes normally,
 and a limit written with *w*\ :sub:`s` before *r* governs from *r* + 5. A
 write under way in *r* (its setup phase ended in *r* or earlier,
 *w*\ :sub:`s` in *r* or later) governs from its own window of section 4.4,

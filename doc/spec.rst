@@ -1028,11 +1028,13 @@ Resets
 A core reset alone clears the synchronizer, the capture register, the phase
 and the throttle bits, and ``LIMIT`` keeps its value. After the reset the
 synchronized bit is 1 from *r* + 2 and the capture register holds ``LIMIT``
-from *r* + 3, so the throttle follows ``LIMIT`` from *r* + 5. No port is
-throttled before then. The first credits appear in *r* + 8, so the first
-grant that they allow falls in *r* + 11, and every grant after a core reset
-follows the register. A ``THROTTLE`` write made during a core reset is
-therefore not lost.
+from *r* + 3, so the throttle follows ``LIMIT`` from *r* + 5, unless a
+``THROTTLE`` write is under way in *r*. Its stable bit is then clear, so the
+capture register holds 0 until that write's window (*Phlox-IQ Interface*,
+section 6.4). No port is throttled before *r* + 5. The first credits appear
+in *r* + 8, so the first grant that they allow falls in *r* + 11, and every
+grant after a core reset follows the register, except in that case. A
+``THROTTLE`` write made during a core reset is therefore not lost.
 
 An APB reset returns ``LIMIT`` to 0 only if it lasts two ``pclk`` cycles or
 more, because the stable bit must be clear one edge before ``LIMIT``
