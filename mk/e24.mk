@@ -203,20 +203,29 @@ e24-checks:
 # =============================================================================
 # Crossing cases
 # =============================================================================
-# The bench's cases of the APB crossings pass on the derivative's copy and
-# fail, each on its own case, on the same copy with the crossing patch taken
-# back out, which is release 1.3's RTL.
-E24_UNMENDED = $(E24_DIR)/unmended
+# The bench's cases of the APB crossings and of the APB reset's response pass
+# on the derivative's copy. With the response patch taken back out (release
+# 1.4's RTL) the apb_reset run must fail on the response case, and with the
+# crossing patch taken out as well (release 1.3's RTL) each run must fail on
+# its own case.
+E24_RELEASE14 = $(E24_DIR)/release_1.4
+E24_UNMENDED  = $(E24_DIR)/unmended
+E24_CASES_1_3 = apb {ERROR clear pair} bist {BIST start pair} apb_reset {APB reset alone} \
+	core_reset {APB reset in core reset} apb_reset {APB reset response}
 
 e24-crossing-cases: e24-src
-	rm -rf $(E24_UNMENDED)
-	mkdir -p $(E24_UNMENDED)
-	rsync -a --exclude /build $(E24_TREE)/ $(E24_UNMENDED)/
+	rm -rf $(E24_RELEASE14) $(E24_UNMENDED)
+	mkdir -p $(E24_RELEASE14)
+	rsync -a --exclude /build $(E24_TREE)/ $(E24_RELEASE14)/
+	patch -d $(E24_RELEASE14) -R -p1 -s --no-backup-if-mismatch < $(E24)/05_apb_reset_response_rtl.patch
+	rsync -a $(E24_RELEASE14)/ $(E24_UNMENDED)/
 	patch -d $(E24_UNMENDED) -R -p1 -s --no-backup-if-mismatch < $(E24)/02_crossings_rtl.patch
 	SIM_RUN='$(SIM_RUN)' tclsh tests/crossing_cases/crossing_cases.tcl -tree $(E24_TREE) -expect pass \
 		-work $(E24_DIR)/crossing_cases/mended
+	SIM_RUN='$(SIM_RUN)' tclsh tests/crossing_cases/crossing_cases.tcl -tree $(E24_RELEASE14) -expect fail \
+		-cases 'apb_reset {APB reset response}' -work $(E24_DIR)/crossing_cases/release_1.4
 	SIM_RUN='$(SIM_RUN)' tclsh tests/crossing_cases/crossing_cases.tcl -tree $(E24_UNMENDED) -expect fail \
-		-work $(E24_DIR)/crossing_cases/unmended
+		-cases '$(E24_CASES_1_3)' -work $(E24_DIR)/crossing_cases/unmended
 
 # =============================================================================
 # Function and sign-off

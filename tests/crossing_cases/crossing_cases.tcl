@@ -21,9 +21,23 @@ set root [file dirname [file dirname $here]]
 set options(-tree)   ""
 set options(-expect) pass
 set options(-work)   [file join $root build checks crossing_cases]
+
+# Each run and the case that it must report when it fails
+set options(-cases)  {
+  apb        "ERROR clear pair"
+  bist       "BIST start pair"
+  apb_reset  "APB reset alone"
+  core_reset "APB reset in core reset"
+}
+if { [llength $argv] % 2 != 0 } {
+  fail "option [lindex $argv end] has no value"
+}
 foreach { option value } $argv {
-  if { ![info exists options($option)] || $value eq "" } {
+  if { ![info exists options($option)] } {
     fail "unknown option $option"
+  }
+  if { $value eq "" } {
+    fail "option $option has no value"
   }
   set options($option) $value
 }
@@ -31,13 +45,10 @@ if { $options(-expect) ni {pass fail} } {
   fail "-expect takes pass or fail"
 }
 
-# Each run and the case that it must report when it fails
-set cases {
-  apb        "ERROR clear pair"
-  bist       "BIST start pair"
-  apb_reset  "APB reset alone"
-  core_reset "APB reset in core reset"
+if { [catch { llength $options(-cases) } count] || $count == 0 || $count % 2 != 0 } {
+  fail "-cases takes a list of run and label pairs"
 }
+set cases $options(-cases)
 
 # =============================================================================
 # Tools and inputs
@@ -80,6 +91,22 @@ foreach path [concat $design_files $bench_files $macro_models] {
   }
 }
 
+# Plusargs of each run named in the cases
+set run_plusargs [dict create]
+foreach { run label } $cases {
+  if { [string trim $label] eq "" } {
+    fail "run $run has an empty label"
+  }
+  foreach line [dict get $design bench plusargs] {
+    if { [lindex $line 0] eq "+test=$run" } {
+      dict set run_plusargs $run $line
+    }
+  }
+  if { ![dict exists $run_plusargs $run] } {
+    fail "the bench has no run $run"
+  }
+}
+
 set work [file normalize $options(-work)]
 file delete -force $work
 file mkdir $work
@@ -98,28 +125,24 @@ set sources [concat [list $timescale] $design_files $macro_models [list [file jo
 # =============================================================================
 # Runs
 # =============================================================================
+# A run named twice is simulated once and its log checked for each label.
 set failures 0
+set outputs [dict create]
 foreach { run label } $cases {
-  set plusargs {}
-  foreach line [dict get $design bench plusargs] {
-    if { [lindex $line 0] eq "+test=$run" } {
-      set plusargs $line
-    }
-  }
-  if { $plusargs eq "" } {
-    fail "the bench has no run $run"
-  }
-
   set log [file join $work $run.log]
-  cd $work
-  catch { exec {*}$simulator {*}$sources {*}$plusargs >& $log }
-  set stream [open $log]
-  set output [read $stream]
-  close $stream
+  if { ![dict exists $outputs $run] } {
+    cd $work
+    catch { exec {*}$simulator {*}$sources {*}[dict get $run_plusargs $run] >& $log }
+    set stream [open $log]
+    dict set outputs $run [read $stream]
+    close $stream
+  }
+  set output [dict get $outputs $run]
 
   set passed [regexp -line {^BENCH PASS$} $output]
   set failed [regexp -line {^BENCH FAIL$} $output]
-  set caught [regexp -line "^ERROR cycle \[0-9\]+: [string map {+ \\+} $label]" $output]
+  set pattern [regsub -all {[][\\.*+?(){}^$|]} $label {\\&}]
+  set caught [regexp -line "^ERROR cycle \[0-9\]+: $pattern" $output]
   if { $passed == $failed } {
     puts "crossing_cases: $run ended without a verdict, see $log"
     incr failures
@@ -134,6 +157,6 @@ foreach { run label } $cases {
   }
 }
 if { $failures > 0 } {
-  fail "$failures of [expr { [llength $cases] / 2 }] runs not as expected on $tree"
+  fail "$failures of [expr { [llength $cases] / 2 }] cases not as expected on $tree"
 }
 puts "crossing_cases: PASS, every run as expected ($options(-expect)) on $tree"
