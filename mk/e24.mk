@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# e24.mk  Release 1.3: the 24-entry derivative, laid out anew
+# e24.mk  The 24-entry derivative, laid out anew
 # -----------------------------------------------------------------------------
 # The derivative is release 1.1's function with ENTRIES = 24, synthesized and
 # laid out at 847 ps in an outline of its own. Releases 1.0 to 1.2 keep their
@@ -151,10 +151,10 @@ e24-check-bumps: e24-src
 # =============================================================================
 # The copy writes its views as its own release (the branch of release 1.0 in
 # its Makefile, which reads the copy's layout and constraints), into
-# build/e24/handoff_1.0; build/handoff_1.4 links to them.
+# build/e24/handoff_1.0; build/handoff_1.5 links to them.
 e24-handoff: e24-final
 	$(E24_MAKE) handoff HANDOFF_RELEASE=1.0
-	ln -sfn $(E24)/handoff_1.0 build/handoff_1.4
+	ln -sfn $(E24)/handoff_1.0 build/handoff_1.5
 
 # The derivative's abstract against the pins of its routed DEF, shape for
 # shape, and its pins' edges and order against release 1.0's floorplan DEF,

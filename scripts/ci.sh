@@ -75,14 +75,14 @@ collect() {
 # =============================================================================
 # Function: lock, design, bench, coverage, mutants and the crossing cases
 # =============================================================================
-# Releases 1.0 to 1.3 are superseded, so only the delivered configuration,
-# release 1.4, is checked.
+# Releases 1.0 to 1.4 are superseded, so only the delivered configuration,
+# release 1.5, is checked.
 step e24_source   make e24-src
 background e24_function   e24_signoff_step build/ci/signoff_e24_function -j 4 --only lock,design,bench,coverage,mutants
 step e24_crossing make e24-crossing-cases
 
 # =============================================================================
-# Release 1.4: the 24-entry derivative's layout at full size through routing
+# Release 1.5: the 24-entry derivative's layout at full size through routing
 # =============================================================================
 # Release 1.0's flow runs only through its floorplan, whose pins the
 # derivative keeps. The entry check fails unless synthesis took 24 entries a

@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
-# phlox_iq_e24.toml  Sign-off of release 1.4, the 24-entry derivative
+# phlox_iq_e24.toml  Sign-off of release 1.5, the 24-entry derivative
 # -----------------------------------------------------------------------------
-# Release 1.1's function with 24 entries a queue and the control crossings of
-# release 1.4, synthesized and laid out anew at 847 ps in an outline of its
-# own. The targets are the derivative's
+# Release 1.1's function with 24 entries a queue, the control crossings of
+# release 1.4 and the APB reset's response of release 1.5, synthesized and
+# laid out anew at 847 ps in an outline of its own. The targets are the derivative's
 # locked limits; the bump model is the derivative's own, generated from its
 # routed DEF, since the outline and so the bump array are its own.
 include  = ["signoff/phlox_iq_e24.limits.toml", "e24/bumps.toml"]
