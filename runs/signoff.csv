@@ -37,19 +37,19 @@ phlox_iq_e24,bench_cycles,1711
 phlox_iq_e24,bench_uops_per_cycle,6
 phlox_iq_e24,bench_virus_end_ns,211
 phlox_iq_e24,bench_virus_start_ns,141
-phlox_iq_e24,cell_area_um2,15831.6
+phlox_iq_e24,cell_area_um2,15860.2
 phlox_iq_e24,core_area_um2,28483.5
 phlox_iq_e24,die_area_um2,29262.6
 phlox_iq_e24,excepted_endpoints,2644
 phlox_iq_e24,exceptions,21
-phlox_iq_e24,hold_slack_ns,0.012207
+phlox_iq_e24,hold_slack_ns,0.011243
 phlox_iq_e24,max_delays_ns,5.847
 phlox_iq_e24,period_ns,0.847
-phlox_iq_e24,power_mw,151.309
-phlox_iq_e24,setup_slack_ns,0.020747
-phlox_iq_e24,synth_cells,94866
+phlox_iq_e24,power_mw,151.934
+phlox_iq_e24,setup_slack_ns,0.044568
+phlox_iq_e24,synth_cells,93585
 phlox_iq_e24,timed_endpoints,60402
-phlox_iq_e24,wire_length_um,989069
+phlox_iq_e24,wire_length_um,970566
 phlox_iq_throttle,bench_cycles,1687
 phlox_iq_throttle,bench_uops_per_cycle,6
 phlox_iq_throttle,bench_virus_end_ns,190
