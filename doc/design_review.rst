@@ -413,14 +413,16 @@ K2    Two ``THROTTLE`` writes back to     lesser    None in the design. The     
       back still leave the first limit              interface allows it (section      the apb and throttle_write
       never governing.                              5.6), and the crossing of         runs, which accepts either
                                                     ``LIMIT`` is unchanged.           outcome and fails a late start
-K3    A transfer whose access phase       lesser    None. The behaviour is release    listed as a known limitation
-      starts in *A* + 1 sees                        1.0's, outside this change, and   (integration notes, section 9)
-      ``apb_pready`` high in *A* + 2                the interface already lets a
-      and completes while the APB                   write in flight when the reset
-      reset is active, with no effect.              starts take effect or not.
-      Section 6.2 of the interface says
-      that ``apb_pready`` is low from
-      *A* + 2.
+K3    A transfer whose access phase       lesser    Mended in release 1.5.            the bench's apb_reset run (a
+      starts in *A* + 1 sees                        ``apb_pready`` and                master not reset by ``presetn``
+      ``apb_pready`` high in *A* + 2                ``apb_pslverr`` are the response  holds writes, reads and counter
+      and completes while the APB                   registers masked by the           reads set up in *A* − 6 to
+      reset is active, with no effect.              synchronized APB reset, so no     *A* + 3; ``apb_pready`` must be
+      Section 6.2 of the interface says             transfer completes from *A* + 2   low from *A* + 2 to *E* + 1),
+      that ``apb_pready`` is low from               to *E* + 1, and a transfer held   which fails on release 1.4's
+      *A* + 2.                                      through the reset is served       RTL (``make
+                                                    after it (specification,          e24-crossing-cases``)
+                                                    section 21).
 ====  ==================================  ========  ================================  ==============================
 
 

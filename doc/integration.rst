@@ -8,18 +8,22 @@ Phlox-IQ integration notes
 ==============================
 
 Phlox-IQ is delivered as one hardened block, ``phlox_iq``. The delivered
-configuration is release 1.4, the 24-entry derivative with its control
-crossings mended, whose views ``make e24-handoff`` writes; section 13 is its
-release note and section 12 the derivative's, on which it builds. This note
-gives what the core's integrator needs beyond the interface document,
-*Phlox-IQ interface*. Sections 1 to 9 describe release 1.0 and hold for
-the later releases where their notes name no difference. Releases 1.0 to
-1.3 are superseded, since each breaks the interface in the four crossing
-cases of section 13: release 1.0 (run r17), release 1.1 with the issue
-throttle as a functional ECO (section 10), release 1.2, the 1.25 GHz grade
-(section 11), and release 1.3, the 24-entry derivative (section 12). Their
-views are written by ``make handoff``, ``make grade-handoff`` and ``make e24-handoff`` at commit
-6f5f166.
+configuration is release 1.5, the 24-entry derivative with its control
+crossings and the APB reset's response mended, whose views ``make
+e24-handoff`` writes. Section 14 is its release note, and sections 12 and
+13 are those of the derivative and of release 1.4, on which it builds.
+This note gives what the core's integrator needs beyond the interface
+document, *Phlox-IQ interface*. Sections 1 to 9 describe release 1.0 and
+hold for the later releases where their notes name no difference.
+Releases 1.0 to 1.4 are superseded, since each answers a transfer set up
+in *A* + 1 of an APB reset in *A* + 2, while the reset is active (section
+14), and releases 1.0 to 1.3 also break the interface in the four crossing
+cases of section 13. They are release 1.0 (run r17), release 1.1 with the
+issue throttle as a functional ECO (section 10), release 1.2, the 1.25 GHz
+grade (section 11), release 1.3, the 24-entry derivative (section 12), and
+release 1.4 (section 13). Their views are written by ``make handoff``,
+``make grade-handoff`` and ``make e24-handoff`` at commit 6f5f166, and
+release 1.4's by ``make e24-handoff`` at commit 90ab319.
 
 1. Views
 ========
@@ -227,11 +231,6 @@ the same kinds of estimate.
   runs.
 - The SRAMs' read clocks run in every cycle, also in queues that issue
   nothing, because the read enable comes too late for a clock gate.
-- A transfer whose access phase starts in *A* + 1 of an APB reset
-  (interface, section 6.2) can end in *A* + 2, while the reset is active,
-  with ``apb_pready`` set and ``apb_pslverr`` 0, and then has no effect.
-  Software must not count on a transfer that overlaps the start of an APB
-  reset.
 
 10. Release 1.1
 ===============
@@ -588,9 +587,9 @@ sequence and the SRAM replacement with the same cell and pins.
 13. Release 1.4, the control crossings
 ======================================
 
-Release 1.4 is the delivered configuration. It is release 1.3 with the
-clock crossings of the APB control mended (*Phlox-IQ Specification*,
-section 20), and it meets *Phlox-IQ Interface* as written in the four cases
+Release 1.4 is release 1.3 with the clock crossings of the APB control
+mended (*Phlox-IQ Specification*, section 20), and release 1.5 (section 14)
+supersedes it. It meets *Phlox-IQ Interface* as written in the four cases
 that releases 1.0 to 1.3 break: a second ``ERROR`` clear of one bit or a
 second BIST start written within one idle ``pclk`` cycle of the first is
 acted on, the first transfers after an APB reset alone see the core's true
@@ -601,8 +600,8 @@ read never takes a snapshot while it changes. It is a drop-in for release
 release 1.3's byte for byte), the bump array and the register map are
 release 1.3's, and ``ID`` still reads 0x5048_1802. It is signed off: the
 whole sign-off with ``--record`` (run r43) and the release run from a clean
-checkout (run r44) both ended SIGNOFF PASS. ``make
-e24-handoff`` writes its views into ``build/e24/handoff_1.0``, to which
+checkout (run r44) both ended SIGNOFF PASS. ``make e24-handoff`` at
+commit 90ab319 writes its views into ``build/e24/handoff_1.0``, to which
 ``build/handoff_1.4`` links.
 
 The views are the set of section 1, written from the final database of the
@@ -695,3 +694,108 @@ except that the core's clock tree must balance the block's ``clk`` pin
 against a mean insertion of 341.0 ps instead of 365.0 ps. Firmware may
 write ``ERROR`` and ``BIST_CTRL`` back to back.
 
+
+14. Release 1.5, the APB reset's response
+=========================================
+
+Release 1.5 is the delivered configuration. It is release 1.4 with the APB
+slave's response masked while the APB reset is active (*Phlox-IQ
+Specification*, section 21), so ``apb_pready`` is low in every cycle from
+*A* + 2 to *E* + 1, as *Phlox-IQ Interface*, section 6.2, requires.
+Releases 1.0 to 1.4 answer a transfer whose setup phase is in *A* + 1 in
+*A* + 2, and the reset then discards it. A transfer that the master holds
+through the reset is served after it. It is a drop-in for release 1.4's
+slot: the outline, the pins (the routed DEF's ``PINS`` section is release
+1.4's byte for byte), the bump array and the register map are release
+1.4's, and ``ID`` still reads 0x5048_1802. It is signed off: the whole
+sign-off with ``--record`` (run r46) and the release run from a clean
+checkout (run r47) both ended SIGNOFF PASS. ``make e24-handoff`` writes its
+views into ``build/e24/handoff_1.0``, to which ``build/handoff_1.5``
+links.
+
+The views are the set of section 1, written from the final database of the
+release run's clean checkout, commit 9455f04, whose final DEF equals that of
+runs r45 and r46 (MD5 51b55024...). Each timing model and SPEF comes from a
+session of its own with one corner loaded, from the functional constraints
+at 847 ps without the driving cells. Every view but the LEF and the bump
+pins is new, because the layout was made again from synthesis.
+
+The changes that reach the integrator are listed below.
+
+==========================  ==================================================
+Item                        Release 1.5 against release 1.4
+==========================  ==================================================
+APB during an APB reset     ``apb_pready`` and ``apb_pslverr`` low from
+                            *A* + 2 to *E* + 1; a held transfer is served
+                            after the reset
+outline, LEF, pins, bumps   unchanged
+register map, ``ID``        unchanged, 0x5048_1802
+latency, throughput,        unchanged
+throttle, crossings
+scan                        16 chains of 886 and 887 flops; the 107 ``pclk``
+                            flops lead chain 13; the chain order is new
+clock window                334.7 to 363.5 ps at SS, mean 353.4 ps, 12.4 ps
+                            later than release 1.4's
+power and drop              151.9 mW in the power-virus window; drop 1.61%
+                            VDD, 2.22% VSS
+==========================  ==================================================
+
+The port timing of release 1.5's own SS and FF models (``make
+e24-port-timing``, from the views of run r46) is given below, computed as
+in section 4 at release 1.0's budgets. The mean clock arrival at the
+registers in each model's session is 329.3 ps for ``clk`` and 67.4 ps for
+``pclk`` at SS, and 205.3 ps and 43.9 ps at FF.
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at SS, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 62.4, disp_dst_tag[38]  430.3        +90.3
+load tags, input  465         setup -115.7, ld_tag[1]       608.4        +143.4
+flush, input      425         setup -24.4, flush_rob[1]     517.1        +92.1
+credits, output   340         664.9, credit_count[31]       453.2        +113.2
+issue, output     380         644.2, iss_dst_tag[45]        474.9        +94.9
+training, output  425         591.8, train_rob[62]          529.9        +104.9
+APB, input        5,000       setup 831.9, apb_paddr[11]    9,075.7      +4,075.7
+APB, output       5,000       293.4, apb_prdata[30]         9,734.3      +4,734.3
+================  ==========  ============================  ===========  ==========
+
+================  ==========  ============================  ===========  ==========
+Port group        Budget ps   Model at FF, worst pin        Allowed ps   Margin ps
+================  ==========  ============================  ===========  ==========
+dispatch, input   340         setup 14.1, disp_pred_last    602.6        +262.6
+                              [5]
+load tags, input  465         setup -102.1, ld_tag[1]       718.8        +253.8
+flush, input      425         setup -10.4, flush_rob[1]     627.1        +202.1
+credits, output   340         359.8, credit_count[31]       649.5        +309.5
+issue, output     380         381.1, iss_valid[3]           627.1        +247.1
+training, output  425         352.1, train_rob[62]          657.6        +232.6
+APB, input        5,000       setup 391.5, apb_paddr[8]     9,539.6      +4,539.6
+APB, output       5,000       146.0, apb_pready             9,865.6      +4,865.6
+================  ==========  ============================  ===========  ==========
+
+Setup is judged at SS, where every port group keeps 90.3 ps or more. Hold
+against a minimum input delay of 0, with 8 ps of uncertainty, is given
+below for both models.
+
+================  ==================================  ==================================
+Input group       SS model, worst pin                 FF model, worst pin
+================  ==================================  ==================================
+dispatch          +11.2 ps, ``disp_payload[69]``      +9.6 ps, ``disp_payload[69]``
+flush             +62.9 ps, ``flush_rob[6]``          +34.8 ps, ``flush_rob[6]``
+load tags         +81.3 ps, ``ld_tag[9]``             +29.3 ps, ``ld_tag[13]``
+APB               +32.4 ps, ``apb_pwdata[5]``         +10.4 ps, ``apb_pwdata[5]``
+================  ==================================  ==================================
+
+``clk`` reaches every register and SRAM clock pin 334.7 to 363.5 ps after
+its pin at SS, mean 353.4 ps and skew 28.8 ps (the project's clock window
+check, run r46). ``pclk`` reaches its 108 registers 93.6 to 99.9 ps after
+its pin. Hold at FF inside the block is +11.2 ps (run r46). Dispatch input
+hold keeps +9.6 ps in the FF model, the thinnest of these margins, which
+later changes must not spend.
+
+The core's integration is release 1.4's (section 13), with these views,
+except that the core's clock tree must balance the block's ``clk`` pin
+against a mean insertion of 353.4 ps instead of 341.0 ps. An APB transfer
+that overlaps the start of an APB reset either completes by *A* + 1, with
+its effect, or shows no response until the reset ends and is served after
+it if the master still holds it.

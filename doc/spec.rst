@@ -29,9 +29,10 @@ over APB that keeps a rotating set of ports from granting (section 16).
 Release 1.2 is a 1.25 GHz grade of release 1.1, laid out again at 800 ps
 for the same slot (section 18). Release 1.3 is release 1.1's function with
 24 entries in each queue, laid out anew in an outline of its own
-(section 19). Release 1.4, the delivered configuration, is release 1.3 with
-the clock crossings of the APB control mended (section 20); releases 1.0 to
-1.3 are superseded.
+(section 19). Release 1.4 is release 1.3 with the clock crossings of the
+APB control mended (section 20). Release 1.5, the delivered configuration,
+is release 1.4 with the APB slave's response masked during the APB reset
+(section 21). Releases 1.0 to 1.4 are superseded.
 
 The block's size parameter and the widths that follow from it are listed
 below.
@@ -361,7 +362,11 @@ A core reset alone empties the queues, clears the counters, the error bits
 and the BIST status, and stops BIST, while the APB registers keep their
 values. An APB reset alone returns the APB registers to their reset values
 (every port enabled) and abandons a counter read in flight on both sides. No
-port accepts a transfer while the logic behind it is in reset. The cycle by
+port accepts a transfer while the logic behind it is in reset. The APB
+slave drives ``apb_pready`` and ``apb_pslverr`` from its response registers
+masked by the synchronized APB reset, so no transfer completes and no
+response shows from *A* + 2 to *E* + 1, and a transfer that the master
+holds through the reset is served after it. The cycle by
 cycle behaviour of each reset is given in the *Phlox-IQ Interface*,
 section 6. What each reset does to the throttle of release 1.1 is given in
 section 16.4.
@@ -1948,13 +1953,13 @@ project check passed after the release run (README, section 7).
 The derivative with mended control crossings (release 1.4)
 ==========================================================
 
-Release 1.4 is the delivered configuration. It is release 1.3 with the
-control crossings described in the clocks and resets section: BIST starts
+Release 1.4 is release 1.3 with the control crossings described in the
+clocks and resets section, and release 1.5 (section 21) supersedes it: BIST starts
 and ``ERROR`` clears cross as toggles, the ``pclk`` copies of core state
 are not reset by the APB reset, and the counter read's handshake is reset
-by neither reset. The function at the ports is release 1.3's, and the
-*Phlox-IQ Interface* holds as written. Releases 1.0 to 1.3 break it in four
-cases, which release 1.4 meets:
+by neither reset. The function at the ports is release 1.3's. Releases 1.0
+to 1.3 break the *Phlox-IQ Interface* in four cases, which release 1.4
+meets:
 
 - a second ``ERROR`` clear of one bit, written within one idle ``pclk``
   cycle of the first, is lost (interface, sections 4.2 and 4.4);
@@ -2090,3 +2095,129 @@ run. Frozen, antenna, rebuilt, levels and faults do not apply. The
 sign-off's ``rtl`` check rests 40 of 45,415 compare points, the credit
 counters, on random cycles, and the project's two equivalence legs prove
 them.
+
+The APB reset's response (release 1.5)
+======================================
+
+Release 1.5 is the delivered configuration. It is release 1.4 with the APB
+slave's response masked while the APB reset is active. Releases 1.0 to 1.4
+drive ``apb_pready`` and ``apb_pslverr`` straight from registers that the
+synchronized APB reset clears only at the edge that ends *A* + 2. A
+transfer whose setup phase is in *A* + 1, and a counter read whose
+acknowledge arrives at the edge that ends *A* + 1, therefore show their
+response in *A* + 2, while the reset is active, and the reset then discards
+the write or the read's effect (*Phlox-IQ Interface*, sections 3.7 and
+6.2). With the mask no transfer completes from *A* + 2 to *E* + 1. A
+transfer that the master holds through the reset starts again on
+``apb_psel`` after it and is served, a one-cycle access in *E* + 3 and a
+counter read a few cycles later.
+
+Changes
+-------
+
+The change is a patch to the APB slave in the derivative's copy. The
+outline, pins, bump array, constraints and crossings are release 1.4's,
+and the derivative's clock settings give the trunk two stages (Layout,
+below). The signals that change are listed below.
+
+====================================================  =====  ====  ==========================================
+Instance                                              Clock  Bits  Change
+====================================================  =====  ====  ==========================================
+``u_control.u_apb.ready_reg``, ``slverr_reg``         pclk   2     the response registers, release 1.4's
+                                                                   ``apb_pready`` and ``apb_pslverr``
+                                                                   registers under new names
+``apb_pready``, ``apb_pslverr``                       pclk   2     each register ANDed with the inverse of
+                                                                   the synchronized APB reset
+====================================================  =====  ====  ==========================================
+
+The read data register ``apb_prdata`` is not masked, because the master
+takes it only with ``apb_pready``.
+
+Layout
+------
+
+The derivative was laid out again from synthesis (run r45). Synthesis
+gave 93,585 cells with 14,183 registers, against release 1.4's 94,866.
+The change adds two gates, so the rest of the difference is synthesis's
+own choice on a changed netlist. With release
+1.0's trunk of three BUFx24 stages the new placement's tree needed a leaf
+level more and reached 354.8 to 382.4 ps, past the window. Each trunk
+stage takes about 33 ps at SS, so the derivative's trunk has two stages,
+whose longer wires give some of that back, and the pins arrive 19 ps
+earlier. The figures of the final layout are listed below.
+
+================================================  ==============  ==============
+Figure                                            Release 1.4     Release 1.5
+================================================  ==============  ==============
+cells after synthesis                             94,866          93,585
+registers                                         14,183          14,183
+routed cell area (um²)                            15,831.6        15,860.2
+wire length (um)                                  989,069         970,566
+setup, flow (ps)                                  +22.0           +36.8
+setup at SS, sign-off (ps)                        +20.7           +44.6
+hold at FF, sign-off (ps)                         +12.2           +11.2
+``clk`` pins at SS (ps)                           321.9 to 361.2  334.7 to 363.5
+``clk`` skew, clock window check (ps)             39.3            28.8
+SLVT share                                        15.56%          17.65%
+power-virus power (mW)                            151.3           151.9
+static drop, VDD and VSS                          1.61%, 2.23%    1.61%, 2.22%
+================================================  ==============  ==============
+
+The release 1.4 column is runs r42 and r43, the release 1.5 column runs
+r45 and r46. The mean clock insertion at the registers is 353.4 ps, 12.4
+ps later than release 1.4's 341.0 ps.
+
+Margins
+-------
+
+The margins of release 1.4 are measured again on release 1.5's layout.
+
+==============================================  ================  ===================  ==========
+Margin                                          Limit             Measured             Run
+==============================================  ================  ===================  ==========
+earliest ``clk`` pin at SS                      320 ps            334.7 ps, 14.7 ps    r46
+                                                                  inside
+latest ``clk`` pin at SS                        380 ps            363.5 ps, 16.5 ps    r46
+                                                                  inside
+hold at FF inside the block                     slack at least 0  +11.2 ps             r46
+static drop, VSS                                at most 2.4%      2.22%                r46
+dispatch input hold, SS model                   slack at least 0  +11.2 ps             r46
+dispatch input hold, FF model                   slack at least 0  +9.6 ps              r46
+==============================================  ================  ===================  ==========
+
+Dispatch input hold is now the thinnest margin, at the level of release
+1.3's. The core's clock tree must balance the block's ``clk`` pin against
+a mean insertion of 353.4 ps (integration notes, section 14). Later
+changes of the derivative must not spend these margins.
+
+Sign-off
+--------
+
+Release 1.5 is signed off. Its final layout is run r45's, rebuilt from
+clean checkouts with the same final DEF (MD5 51b55024...) in runs r46 and
+r47. Equivalence proves the synthesized netlist equal to the copy's RTL
+elaborated at 24 entries and the final netlist equal to the synthesized
+one (runs r45 to r47). The whole sign-off of the final layout with
+``--record`` (run r46) wrote release 1.5's rows of ``runs/signoff.csv``,
+and the release run from a clean checkout (run r47) judged the release bars
+against them. Their results are listed below.
+
+==============================================  ================  ================  ================
+Figure                                          Target            Run r46, record   Run r47, release
+==============================================  ================  ================  ================
+verdict                                         SIGNOFF PASS      PASS              PASS
+checks passed                                   every check       28 of 28 judged   29 of 29 judged
+setup, functional mode, SS                      slack at least 0  +44.6 ps          +44.6 ps
+hold, FF                                        slack at least 0  +11.2 ps          +11.2 ps
+power-virus power                               n/a               151.9 mW          151.9 mW
+static drop, VDD and VSS                        at most 2.4%      1.61%, 2.22%      1.61%, 2.22%
+die area                                        29,262.0 to       29,262.6 um²      29,262.6 um²
+                                                29,264.5 um²
+mutants caught                                  26 of 30, 14 of   29 of 30, 19 of   29 of 30, 19 of
+                                                20                20                20
+record                                          within bounds     rows written      19 of 19
+==============================================  ================  ================  ================
+
+Frozen, antenna, rebuilt, levels and faults do not apply. The sign-off's
+``rtl`` check rests 40 of 45,415 compare points, the credit counters, on
+random cycles, and the project's two equivalence legs prove them.

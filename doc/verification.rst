@@ -448,8 +448,9 @@ apb          two ``THROTTLE`` writes with 0 and 1 idle     each limit governs wi
 
 ``make e24-crossing-cases`` runs the apb, bist, apb_reset and core_reset
 runs with the simulator on the derivative's copy, where each must end
-BENCH PASS, and on the same copy with the crossing patch taken back out,
-which is release 1.3's RTL, where each must end BENCH FAIL on its own case.
+BENCH PASS, and on the same copy with the crossing and response patches
+taken back out, which is release 1.3's RTL, where each must end BENCH FAIL
+on its own case.
 On release 1.3's RTL the second clear and the second start are lost, reads
 set up in *E* + 1 to *E* + 3 return 0, and every transfer during the core
 reset ends without the error (run r42). The check itself was seen to fail
@@ -501,3 +502,73 @@ outcome is allowed are not reached. The crossings check of the sign-off
 judges the crossings' structure; that each toggle's edges are two ``pclk``
 cycles apart, and the snapshot steady when it is taken, rests on the bench
 and on the reasoning of the specification, section 20.
+
+8. Release 1.5, the APB reset's response
+========================================
+
+Release 1.5 is release 1.4 with the APB slave's response masked during the
+APB reset (*Phlox-IQ Specification*, section 21). Its case is a patch to
+the bench in the derivative's copy, the last case of the apb_reset run,
+listed below. It is a case of *Phlox-IQ Interface*, section 6.2, that
+releases 1.0 to 1.4 break.
+
+===========  ============================================  ==========================================
+Run          Case                                          Checked
+===========  ============================================  ==========================================
+apb_reset    a master that ``presetn`` does not reset      ``apb_pready`` low 8 ns into every
+             holds a ``PORT_EN`` write of 0x0F, a          ``pclk`` cycle from *A* + 2 to *E* + 1;
+             ``PORT_EN`` read and a ``DISPATCHED`` read    each transfer answered by *A* + 1 or in
+             through an APB reset alone of 2 to 5 low      *E* + 2 to *E* + 12 with ``apb_pslverr``
+             edges, each with its setup phase in *A* − 1   0; reads return 0xFF and the model's
+             to *A* + 3, the counter read also from        count; a write answered after the reset
+             *A* − 6, one reset a transfer, traffic off    reads back 0x0F, one answered before it
+                                                           0xFF
+===========  ============================================  ==========================================
+
+``make e24-crossing-cases`` runs this case with the crossing cases of
+section 7. On the derivative's copy every run must end BENCH PASS. On the
+copy with the response patch taken back out, which is release 1.4's RTL,
+the apb_reset run must end BENCH FAIL on this case, and on the copy with
+the crossing patch taken out as well, which is release 1.3's RTL, on both
+its cases. On release 1.4's RTL a write and a read set up in *A* + 1 and a
+counter read set up in *A* − 3 see ``apb_pready`` high in *A* + 2 (run
+r45). On the mended copy a held ``PORT_EN`` access is answered in *E* + 3
+and a held counter read in *E* + 7. The check was seen to fail both ways,
+with ``-expect fail`` on the mended copy and ``-expect pass`` on release
+1.4's RTL, and a case list that names no run of the bench stops it. CI
+runs it.
+
+The sign-off's function results on release 1.5's final layout (run r46)
+are given below.
+
+===========================  ========================================================
+check                        result
+===========================  ========================================================
+lock                         3 of 3 items passed
+bench                        16 of 16 items passed at 847 ps, every run BENCH PASS
+coverage                     passed: 100% of lines and branches (90% needed)
+mutants                      passed: 29 of 30 caught over all modules and 19 of 20
+                             in control logic. Survivors: mutants 15 and 94, the
+                             two of section 3
+gatesim                      24 of 24 items passed, on the synthesized and the final
+                             netlist
+workload figures             ``uops_per_cycle`` 6.0, ``virus_start_ns`` 141,
+                             ``virus_end_ns`` 211, 1,711 cycles
+===========================  ========================================================
+
+No mutant of run r46's draw fell in the response mask. A mask stuck at its
+inactive value behaves as release 1.4's RTL, on which the case fails.
+
+Known weaknesses of the case are as follows. The setup offsets and the
+counts of low edges follow one fixed pattern, so each pair of them is met
+at most once, and ``presetn`` is never low at a single edge in this case.
+The counter form of the defect needs a counter read whose access phase
+lasts about five ``pclk`` cycles, as it does at the bench's clocks (it was
+also run at ``clk`` periods of 0.8 to 1.03 ns), but the case does not check
+that length. Only ``apb_pready`` is watched during the reset, not
+``apb_pslverr``, ``apb_prdata`` or a response while ``apb_psel`` is low.
+With traffic off the model's port enables are never compared, so the
+timing of the reset's return to 0xFF in the model is not checked here. The
+older check of ``test_apb_reset`` ("apb_pready raised during APB reset")
+samples at the rising edge and sets its transfer up only once the reset is
+active, which is why it never saw this defect; it stays as it is.

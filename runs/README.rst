@@ -41,7 +41,7 @@ Run r35 is the grade's release run from a clean checkout.
 The rows of the grade's flow runs give the flow's slack of its last
 functional round; hold in the row "gap" is at SS.
 
-Runs r36 on are those of release 1.3, the 24-entry derivative at 847 ps.
+Runs r36 to r41 are those of release 1.3, the 24-entry derivative at 847 ps.
 Run r36 is its first synthesis (area of the synthesized cells) with its
 first function check, run r37 its first placement with the loop path, and
 run r38 its first full pass, whose first row gives the flow's slack of the
@@ -53,12 +53,18 @@ which wrote its rows of ``runs/signoff.csv`` and failed on the stale
 pending record row alone. Run r41 is its release run from a clean
 checkout.
 
-Runs r42 on are those of release 1.4, the derivative with its control
+Runs r42 to r44 are those of release 1.4, the derivative with its control
 crossings mended. Run r42 is its layout in the working tree, after earlier
 forms of the change that its record lists; its row gives the flow's slack
 of the shift ECO. Run r43 is its whole sign-off with ``--record`` from a
 clean checkout, on the same DEF, and run r44 its release run from a clean
 checkout.
+
+Runs r45 on are those of release 1.5, the derivative with the APB reset's
+response mended. Run r45 is its layout in the working tree, the second of
+two that its record lists; its row gives the flow's slack of the shift ECO.
+Run r46 is its whole sign-off with ``--record`` from a clean checkout, on
+the same DEF, and run r47 its release run from a clean checkout.
 
 Runs r19 to r24 are those of release 1.1, the throttle ECO on release 1.0's
 routed database. Runs r19 to r21 were the first ECO runs, on
@@ -118,4 +124,7 @@ r41     6f5f166      release       +35.5     0.0        +11.1     0         0   
 r42     44e3847      shift ECO     +22.0     0.0        +12.1     0         0      15,960
 r43     d924312      sign-off      +20.7     0.0        +12.2     0         0      15,832
 r44     90ab319      release       +20.7     0.0        +12.2     0         0      15,832
+r45     45b038c      shift ECO     +36.8     0.0        +11.6     0         0      15,988
+r46     44423b7      sign-off      +44.6     0.0        +11.2     0         0      15,860
+r47     9455f04      release       +44.6     0.0        +11.2     0         0      15,860
 ======  ===========  ============  ========  =========  ========  ========  =====  ========
